@@ -1,0 +1,603 @@
+IOSM specification
+==================
+
+IOSM is the multipath I/O splitter and completion merger of the NVMe-oF
+initiator in the storage DPU. It takes parent commands from the host queue
+engine, cuts them into sub-commands, spreads the sub-commands over up to 16
+transport paths, merges the sub-completions and returns one completion per
+parent, in submission order. The DPU carries two instances, one per 200G port.
+
+The block is built flat in ASAP7 as one level named ``iosm`` (top module
+``iosm``), at 850 MHz at the SS corner (0.63 V, 100 C). It holds about 50,000
+standard cells, 17 SRAM macros and one thermal sensor. The ports and the
+registers are specified in :doc:`interface`, the review of this plan in
+:doc:`design_review`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port edge
+     - Period
+     - Contents
+   * - ``core_clk``
+     - south
+     - 1.176 ns
+     - command and completion paths, all 17 SRAMs
+   * - ``fabric_clk``
+     - north
+     - 2.0 ns
+     - AHB-Lite slave and register file (``csr``)
+   * - ``ref_clk``
+     - north
+     - 10.0 ns
+     - thermal sensor interface and alarm (``tsense_ctrl``)
+
+The three clocks are asynchronous to each other. In the ``func`` mode
+``scan_mode`` and ``scan_en`` are 0. In the ``shift`` mode all three clocks run
+at 10 ns on their own ports, ``scan_mode`` is 1 and ``scan_en`` is 1. With
+``scan_mode`` at 1 every clock gate is open and each reset synchronizer is
+bypassed by its raw reset port.
+
+Resets
+------
+
+Each domain has its own active-low reset port (``core_rst_n``,
+``fabric_rst_n``, ``ref_rst_n``). Assertion and release are both synchronized:
+the raw port goes through a two-stage synchronizer in its own domain, so no
+output of the block changes between clock edges because of a reset. Every flop
+outside the synchronizers takes a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one.
+
+The synchronized reset first clears the port-enable flop of the domain, and
+the domain's logic is cleared one cycle later. A transfer that completes on the
+edge where the port-enable flop clears is therefore still taken by logic that
+is not yet in reset, and from the next cycle on every ready and valid of the
+domain's ports is 0. After release the port-enable flop sets only once the
+domain has finished its own initialization.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Drops all core port handshakes, clears every core pipeline, credit and
+       outstanding count, the retry queue, the done, error and pending vectors
+       and the path down bits. After release the merger writes every parent
+       context entry as not started (128 cycles, four banks in parallel), the
+       issue unit loads all 1,024 tags with generation 0 into the free lists
+       (128 cycles), and the core waits for a fresh copy of the configuration
+       from ``csr``. Only then are the core ports enabled. Commands that were
+       in flight are lost. The transport engines must be reset together with
+       ``core_rst_n`` (see :doc:`integration`).
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles
+     - Returns every register to its reset value. The reset values reach the
+       core and the sensor interface through the configuration transfers
+       described under Crossings, so paths are disabled and the sensor is off
+       until software programs them again. After release the slave answers
+       the first two cycles with an ERROR response, so that a transfer whose
+       address phase was taken during the reset ends visibly in error.
+   * - ``ref_rst_n``
+     - 4 ``ref_clk`` cycles
+     - Clears the sensor settings, the captured code and ``temp_alarm``. The
+       register file sends enable, trim and threshold again within one
+       transfer, so the sensor runs with the programmed values about 10 ref
+       cycles after release without any software action.
+
+The minimum low time covers the two synchronizer stages, the port-enable flop
+and the one cycle in which the logic clears. A shorter pulse may or may not be
+seen. A reset of any length longer than the minimum has the same effect.
+
+Data formats
+------------
+
+Dword *n* of a 512-bit SQE is bits ``[32n+31:32n]``. IOSM reads these fields
+of a parent SQE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - Opcode
+     - CDW0[7:0]
+     - 01h (write) and 02h (read) are split, all other opcodes are issued whole
+   * - FUSE, PSDT
+     - CDW0[9:8], CDW0[15:14]
+     - copied
+   * - CID
+     - CDW0[31:16]
+     - returned in the parent completion
+   * - NSID
+     - CDW1
+     - copied
+   * - SGL data block descriptor
+     - CDW6 to CDW9
+     - address (CDW6, CDW7), length (CDW8[23:0]), key and identifier
+       (CDW8[31:24], CDW9); address and length rewritten per piece
+   * - SLBA
+     - CDW10, CDW11
+     - rewritten per piece
+   * - NLB
+     - CDW12[15:0]
+     - rewritten per piece (zero-based)
+   * - CDW12 flags
+     - CDW12[31:16]
+     - copied
+
+CDW2 to CDW5 and CDW13 to CDW15 of every sub-SQE are 0. The host queue engine
+sends commands on this path without a metadata pointer or protection
+information, so nothing is lost. For an opcode that is issued whole, CDW6 to
+CDW12 are copied unchanged.
+
+Each sub-SQE carries its own command identifier, ``CID = {generation[5:0],
+tag[9:0]}``. A sub-completion (128-bit CQE) must return that CID in DW3[15:0]
+and the path ID, zero-extended, in the SQ identifier field DW2[31:16]. Its
+status field is DW3[31:17], and status code type (SCT) is DW3[27:25].
+
+A parent completion has DW0 and DW1 at 0, DW2 = ``{12'b0, qid, 16'b0}``
+(SQ identifier = the parent's queue ID, SQ head 0) and DW3 = ``{status, 1'b0,
+parent CID}``. Its status is 0 for success, else the first error kept for the
+parent.
+
+.. list-table:: Status values made by IOSM
+   :header-rows: 1
+
+   * - Case
+     - SCT, SC
+     - status field (DW3[31:17])
+   * - No usable path, or three reissues failed
+     - 3h, 71h (host pathing error)
+     - 15'h0371
+   * - Read or write larger than 2\ :sup:`24` - 1 bytes
+     - 0h, 02h (invalid field)
+     - 15'h0002
+
+Splitting
+---------
+
+Let ``S = 2^stripe_shift`` (4 KiB to 1 MiB) and, for each path *p*,
+``M[p] = 2^mdts_shift[p]`` (4 KiB to 1 MiB), both in bytes. The cut size is
+``G = min(S, M[p])`` over every enabled path *p*, up or down. A read or write
+is cut at every multiple of ``G`` in the byte address space of the namespace
+(``SLBA << lba_shift``). Because ``G`` is at most the smallest maximum transfer
+of any enabled path, every piece fits every enabled path, also on reissue.
+
+Example: with ``S`` = 128 KiB, every ``M`` at least 128 KiB and 4 KiB LBAs, a
+1 MiB read at SLBA 0 gives 8 pieces of 32 LBAs, one a cycle.
+
+For piece *i* with LBA offset ``o`` from the parent's SLBA and ``n`` LBAs, the
+sub-SQE has SLBA = SLBA + ``o``, NLB = ``n`` - 1, SGL address = address +
+(``o`` << ``lba_shift``) and SGL length = ``n`` << ``lba_shift``. A read or
+write of more than 2\ :sup:`24` - 1 bytes (the keyed SGL length limit) is not
+issued; it completes with the invalid field status. Therefore a parent has at
+most 4,096 pieces, a piece at most 2,048 LBAs and an offset at most
+32,767 LBAs.
+
+The stripe and LBA size must only change while no parent is outstanding.
+Path enables and maximum transfers may change at any time. A change reaches the
+splitter within 16 ``core_clk`` cycles after the AHB write ends, and takes
+effect at a piece boundary; a parent in progress may have pieces cut under the
+old and the new cut size, each piece still fitting every path enabled when it
+was cut.
+
+Path selection
+--------------
+
+A path is usable when it is enabled and up, and eligible for a piece when it
+is usable, holds at least one credit and its maximum transfer is at least the
+piece's length in bytes. Each piece goes to the eligible path with the fewest
+outstanding sub-commands, the lowest path ID winning a tie. The credit is spent
+and the outstanding count raised in the cycle of the choice. A sub-command
+stops being outstanding when its completion is accepted (not dropped).
+
+With usable paths but none eligible, the piece waits. With no usable path the
+piece is handed to the merger with the host pathing error, and so counts as an
+error completion of its parent. A parent therefore always completes.
+
+Each path has a credit count, 0 after a core reset. Every set bit of
+``sub_credit`` adds one credit to its path. The transport engine gives its
+initial credits this way after reset. A credit count saturates at 255.
+
+Tags, generations and the sub-command table
+-------------------------------------------
+
+Each sub-command holds a tag (0 to 1,023) from the free lists, from the
+moment it is first issued until its final completion. A free-list entry is a
+10-bit tag and its 6-bit generation. The merger returns a tag with generation
++ 1, and a reissue uses the same tag with generation + 1.
+
+Tags come from four free lists, one for each bank of the sub-command table
+(bank = ``tag[9:8]``). The issue unit writes a new table entry in the same
+cycle that it takes the tag, and takes it from a bank that the merger does not
+read in that cycle, so that new issues and merges never meet on a table bank.
+Reissue reads and writes of the table also avoid the bank that the merger
+reads in that cycle.
+
+.. list-table:: Sub-command table entry (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - parent slot
+   * - [9]
+     - parent lap
+   * - [15:10]
+     - generation
+   * - [19:16]
+     - path
+   * - [21:20]
+     - reissues so far (0 to 3)
+   * - [22]
+     - last piece of the parent
+   * - [23]
+     - whole command (opcode not split)
+   * - [39:24]
+     - LBA offset from the parent's SLBA; for a whole command, NLB
+   * - [51:40]
+     - piece length in LBAs (split pieces)
+   * - [63:52]
+     - on the last piece, the parent's piece count minus 1
+
+Merging
+-------
+
+The merger takes one sub-completion a cycle from the RDMA stream, the TCP
+stream and the issue unit's hand-backs, round robin. It reads the table entry
+of the completion's tag and drops the completion, without any other effect,
+when
+
+- the generation in its CID differs from the entry's, or
+- the path in its SQ identifier differs from the entry's, or
+- the tag's reissue-pending bit is set.
+
+Hand-backs are never dropped. A completion that is not dropped updates its
+parent's context: the merged count rises by one, the first error is kept, and
+the last piece records the parent's piece count. A completion whose SCT is 3h
+is a path failure instead: the merger marks its path down, queues the tag for
+reissue and sets its pending bit, and the parent's count does not change. Any
+other non-zero status is an error of the parent, and the first such error in
+merge order is the one returned.
+
+The parent is complete when its piece count is known and equals its merged
+count. The merger then sets the slot's done bit, and its error bit if an error
+was kept. After a final completion the tag returns to its free list with the
+next generation.
+
+Back-to-back completions to one parent must merge in successive cycles. The
+parent-context read, the compare with the parent still being written and the
+count and status merge fit one cycle, and a completion that meets an older one
+to the same parent in flight takes the merged value from a bypass.
+
+Parent slots are ring entries. A context entry written in an earlier use of
+its slot is recognised by its lap bit and read as not started.
+
+An engine sends exactly one completion for each sub-command it was given.
+After it has returned a path failure for a sub-command it discards any later
+response to that sub-command. The generation and path checks are a second
+guard, within 64 uses of one tag.
+
+Reissue
+-------
+
+The retry queue holds tags for reissue. It is an 8-entry flop FIFO in front
+of the 256-entry retry SRAM, which takes the overflow, so the merger never
+stalls for retries. When both are full, the pending bit alone records the
+retry, and the queue enters overflow mode. In overflow mode no new retry is
+put in the queue, however much room it has, and every new retry is recorded
+only in the pending vector. Once the queue is empty, a scan of the pending
+vector offers each set bit for reissue. Overflow mode ends when a full pass of
+the scan finds the vector empty. A tag is therefore offered for reissue
+exactly once for each failure.
+
+The issue unit takes retries ahead of new pieces. A reissue reads the table
+entry and the parent descriptor, then picks an eligible path as above (the
+failed path is down and so not usable). It writes the entry back with the new
+generation, path and reissue count, clears the pending bit and sends the
+sub-SQE. A tag that has been reissued three times, or that finds no usable path
+large enough for it, is handed back to the merger with the host pathing error
+instead, and its pending bit is cleared. Missing credit only delays a reissue.
+
+Release
+-------
+
+Release returns parents in ring order. When the head slot's done bit is set,
+it sends the completion with the CID and queue ID from the release ring and,
+for a failed parent, the status read from the parent context. It clears the
+done and error bits and frees the slot. Release reads the parent context only
+for a failed parent, and yields that read port to the merger.
+
+Fixed latencies
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``issue_rate``
+     - sub-commands issued per cycle in the steady-state window of the
+       sustained workload
+     - 1.0
+   * - ``merge_rate``
+     - sub-completions merged per cycle in the same window
+     - 1.0
+   * - ``burst_issue_cycles``
+     - cycles from the first to the last sub-command of a lone 1 MiB read over
+       128 KiB stripes, inclusive
+     - at most 8
+   * - ``first_issue_cycles``
+     - largest number of cycles from a lone parent's acceptance to its first
+       sub-command
+     - at most 7
+   * - ``release_cycles``
+     - largest number of cycles from a head parent's last sub-completion to its
+       completion, without contention
+     - at most 8
+
+A cycle count is the difference of the two ``core_clk`` edges at which the
+handshakes complete (``valid`` and ``ready`` both 1).
+
+Memories
+--------
+
+All SRAMs are in ``core_clk``. Each sits behind a wrapper that holds its chip
+and port enables low when idle and while ``scan_en`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Macros
+     - Organization
+   * - Parent context
+     - 512 x 64
+     - 4 x ``fakeregfile_128x64``
+     - bank = slot[1:0], word = slot[8:2]
+   * - Parent descriptors
+     - 512 x 256
+     - 4 x ``fakeram_256x128``
+     - bank = slot[0], word = slot[8:1], two macros side by side per bank
+   * - Sub-command table
+     - 1,024 x 64
+     - 4 x ``fakeram_256x64``
+     - bank = tag[9:8], word = tag[7:0]
+   * - Retry queue
+     - 256 x 32
+     - 1 x ``fakeram7_256x32``
+     - circular buffer of tags
+   * - Tag free lists
+     - 4 x 256 x 16
+     - 2 x ``fakeregfile_128x64``
+     - two lists per macro, four 16-bit entries per word, masked writes
+   * - Release ring
+     - 512 x 32
+     - 2 x ``fakeregfile_128x64``
+     - macro = slot[0], half = slot[1], word = slot[8:2], masked writes
+
+A register file macro must not be read and written at one word in one cycle;
+the read data is then undefined. The single-port macros return the old
+contents on a write cycle, which no unit uses.
+
+.. list-table:: Parent context entry (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - lap of the use that wrote the entry
+   * - [1]
+     - started
+   * - [2]
+     - piece count known
+   * - [14:3]
+     - piece count minus 1
+   * - [27:15]
+     - merged count
+   * - [28]
+     - error kept
+   * - [43:29]
+     - first error status
+
+.. list-table:: Parent descriptor (256 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - CDW0[15:0]
+   * - [47:16]
+     - CDW1
+   * - [175:48]
+     - CDW6 to CDW9
+   * - [239:176]
+     - CDW10, CDW11
+   * - [255:240]
+     - CDW12[31:16]
+
+A release ring entry is ``{12'b0, qid[3:0], cid[15:0]}``.
+
+Configuration and crossings
+---------------------------
+
+Configuration is written over AHB-Lite into ``csr`` on ``fabric_clk``. The
+register file sends it to the core as one word, over and over, through a
+four-phase request and acknowledge handshake with two-stage synchronizers.
+The word is ``{path_up_toggle[PATHS-1:0], mdts_shift[PATHS-1:0][4:0],
+path_enable[PATHS-1:0], lba_shift[3:0], stripe_shift[4:0]}``. Because it is
+sent again as soon as a transfer ends, a reset of either side is followed by a
+complete copy within one round trip (about 12 ``core_clk`` cycles), with no
+refresh request. The same scheme sends the sensor enable, trim and threshold
+from ``fabric_clk`` to ``ref_clk``, and the last code and alarm from
+``ref_clk`` back to ``fabric_clk``.
+
+A path is brought up by writing 1 to its bit of ``PATH_UP``, which flips the
+path's toggle in the word. The core brings up each path whose toggle changed.
+The first word after a core reset sets the reference and brings up nothing;
+every path is up after a core reset.
+
+Per-path counters and the up bits live in the core. An AHB read of them sends
+the register index to the core and waits for the value through a second
+handshake. If the core is in reset or not yet initialized, the read ends with
+an ERROR response instead. No signal crosses between ``core_clk`` and
+``ref_clk``.
+
+Thermal sensor
+--------------
+
+The sensor (``thermal_sensor``, 10 x 8 um) runs on ``ref_clk``. Its code and
+valid change 1.8 ns after the rising edge, and its enable and trim need
+0.4 ns of setup and 0.15 ns of hold. ``tsense_ctrl`` drives enable and trim
+from flops, captures the code when valid is 1, and sets ``temp_alarm`` while
+the sensor is enabled and the last captured code is at least the threshold.
+``temp_alarm`` leaves from a flop. The sensor's views (LEF, Liberty at SS, TT
+and FF, behavioral model) are in ``macros/``. Its 0.3 mW comes from its own
+VDDA bump.
+
+Clock gating
+------------
+
+The ``core_clk`` tree has one clock gate for each unit and for each SRAM
+group, placed near the root. A gate's enable is high in every cycle in which
+its unit has work or an input that may start work, so that in an idle block,
+with clocks running, no command and a quiet bus, only the trunk, the gates and
+the always-on registers toggle. Wide datapath registers also get enable-based
+gates from synthesis. Clock gates are ``ICGx1_ASAP7_75t_L``, the LVT version of
+the cell, because every clock cell in the block is LVT; ``SE`` is
+``scan_mode``.
+
+Scan
+----
+
+Eight scan chains of balanced length are stitched by location after
+placement and shifted at 100 MHz. A chain that passes from one clock domain
+to another does so through a lockup latch, and no chain ends on a
+synchronizer's first stage. The sensor's enable and trim are driven, and its
+code and valid captured, by scan flops. ``scan_out`` is 0 until the chains are
+stitched.
+
+Units
+-----
+
+All units below run on ``core_clk`` unless marked. ``PATHS`` is the sizing
+parameter (4 to 16) and ``PATH_BITS`` is ``$clog2(PATHS)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``sqe_ingress``
+     - skid buffer on the host SQE, parent slot from the ring tail,
+       descriptor and release ring writes
+   * - Splitter
+     - ``splitter``
+     - cuts the current parent at multiples of the cut size, one piece a cycle
+   * - Path selector
+     - ``path_select``
+     - credits and outstanding counts, picks the eligible path
+   * - Issue
+     - ``sub_issue``
+     - tag allocation, table write, sub-SQE formation, reissue, hand-back
+   * - Merger
+     - ``merger``
+     - arbitration, table lookup, drop checks, parent-context merge, path
+       failure, sweep after reset
+   * - Retry queue
+     - ``retry_queue``
+     - FIFO, retry SRAM, pending vector and its scan
+   * - Release
+     - ``release``
+     - in-order parent completions from the done and error bits
+   * - Path state
+     - ``path_state``
+     - configuration copy, path up and down, per-path counters
+   * - Register file
+     - ``csr`` (``fabric_clk``)
+     - AHB-Lite slave, registers, configuration and counter transfers
+   * - Sensor interface
+     - ``tsense_ctrl`` (``ref_clk``)
+     - sensor enable and trim, code capture, threshold compare,
+       ``temp_alarm``
+
+The issue pipeline is ingress register, path select, cut, tag and SQE
+formation, output register. Two single-cycle loops set the clock there: path
+select with its credit and outstanding-count update, and the cut with the next
+start offset. The merge pipeline is input register and arbitration, table
+read, parent-context read, compare and merge with write-back, then done.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+Each unit has a clock input ``clk`` (its own gated clock), a synchronous
+active-high ``rst`` and an output ``clock_request``, which is high in every
+cycle in which any of the unit's flops may change. The top feeds
+``clock_request`` to the enable of the unit's clock gate. A valid without a
+ready is taken in the cycle it is high. Read data of a table or ring read is
+returned in the cycle after the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``cfg_stripe_shift[4:0]``, ``cfg_lba_shift[3:0]``,
+       ``cfg_path_enable[PATHS-1:0]``, ``cfg_mdts_shift[5*PATHS-1:0]``,
+       ``path_up[PATHS-1:0]``
+     - ``path_state`` to issue side
+     - configuration copy and path up bits
+   * - ``path_fail_valid``, ``path_fail_path``
+     - ``merger`` to ``path_state``
+     - a path failure marks the path down
+   * - ``merge_event_valid``, ``merge_event_path``, ``merge_event_error``,
+       ``merge_event_failure``
+     - ``merger`` to ``path_state``
+     - counter events for an accepted sub-completion
+   * - ``issue_event_valid``, ``issue_event_path``
+     - ``sub_issue`` to ``path_state``
+     - counter event for a sub-SQE sent
+   * - ``free_valid``, ``free_tag[9:0]``, ``free_gen[5:0]``
+     - ``merger`` to ``sub_issue``
+     - tag returned to its free list with its next generation
+   * - ``retire_valid``, ``retire_path``
+     - ``merger`` to ``path_select``
+     - one sub-command is no longer outstanding on that path
+   * - ``retry_valid``, ``retry_ready``, ``retry_tag[9:0]``
+     - ``retry_queue`` to ``sub_issue``
+     - a tag offered for reissue
+   * - ``pending_clear_valid``, ``pending_clear_tag[9:0]``
+     - ``sub_issue`` to ``retry_queue``
+     - the reissue (or hand-back) of that tag has been made
+   * - ``giveup_valid``, ``giveup_ready``, ``giveup_tag[9:0]``,
+       ``giveup_status[14:0]``
+     - ``sub_issue`` to ``merger``
+     - a hand-back, merged as an error completion of the tag's parent
+   * - ``merge_table_read``, ``merge_table_tag[9:0]``,
+       ``merge_table_data[63:0]``
+     - ``merger`` to ``sub_table``
+     - the merger's table read; the issue side avoids bank
+       ``merge_table_tag[9:8]`` in a cycle with ``merge_table_read`` high
+   * - ``ring_read``, ``ring_slot[8:0]``, ``ring_data[31:0]``
+     - ``release`` to ``release_ring``
+     - release ring read
+   * - ``release_head[9:0]``
+     - ``release`` to ``sqe_ingress``
+     - lap and slot of the oldest parent not yet released; the ring is full
+       when the tail is 512 ahead
+   * - ``merge_init_done``, ``issue_init_done``
+     - ``merger``, ``sub_issue`` to top
+     - context sweep and free-list load finished after reset
