@@ -230,7 +230,9 @@ initializing.
      - ``STATUS``
      - RO
      - 0
-     - [0] the core is out of reset and initialized
+     - [0] the core is out of reset and initialized; it reads 0 from at
+       most 6 ``fabric_clk`` cycles after ``core_rst_n`` is asserted until
+       the core has initialized again
    * - 0x020
      - ``TSENSE_CTRL``
      - RW

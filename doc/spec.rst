@@ -81,15 +81,19 @@ domain has finished its own initialization.
      - Returns every register to its reset value. The reset values reach the
        core and the sensor interface through the configuration transfers
        described under Crossings, so paths are disabled and the sensor is off
-       until software programs them again. After release the slave answers
-       the first two cycles with an ERROR response, so that a transfer whose
-       address phase was taken during the reset ends visibly in error.
+       until software programs them again. After release the slave holds
+       ``ahb_hreadyout`` low for one cycle and then gives a two-cycle ERROR
+       response, so that a transfer whose address phase was taken during the
+       reset ends visibly in error. The bus ignores that response when no
+       transfer to the block is in its data phase.
    * - ``ref_rst_n``
      - 4 ``ref_clk`` cycles
      - Clears the sensor settings, the captured code and ``temp_alarm``. The
        register file sends enable, trim and threshold again within one
-       transfer, so the sensor runs with the programmed values about 10 ref
-       cycles after release without any software action.
+       transfer after the restart wait (see Configuration and crossings), so
+       the sensor runs with the programmed values without any software
+       action. ``temp_alarm`` is valid again from the first code captured
+       after that.
 
 The minimum low time covers the two synchronizer stages, the port-enable flop
 and the one cycle in which the logic clears. A shorter pulse may or may not be
@@ -387,8 +391,9 @@ and port enables low when idle and while ``scan_en`` is 1.
      - macro = slot[0], half = slot[1], word = slot[8:2], masked writes
 
 A register file macro must not be read and written at one word in one cycle;
-the read data is then undefined. The single-port macros return the old
-contents on a write cycle, which no unit uses.
+the read data is then undefined. The read data of a single-port macro is
+undefined in a write cycle. The simulation models in ``macros/`` return X in
+both cases, so that a misuse shows in the testbench.
 
 .. list-table:: Parent context entry (64 bits)
    :header-rows: 1
@@ -433,24 +438,42 @@ Configuration and crossings
 
 Configuration is written over AHB-Lite into ``csr`` on ``fabric_clk``. The
 register file sends it to the core as one word, over and over, through a
-four-phase request and acknowledge handshake with two-stage synchronizers.
-The word is ``{path_up_toggle[PATHS-1:0], mdts_shift[PATHS-1:0][4:0],
-path_enable[PATHS-1:0], lba_shift[3:0], stripe_shift[4:0]}``. Because it is
-sent again as soon as a transfer ends, a reset of either side is followed by a
-complete copy within one round trip (about 12 ``core_clk`` cycles), with no
-refresh request. The same scheme sends the sensor enable, trim and threshold
-from ``fabric_clk`` to ``ref_clk``, and the last code and alarm from
-``ref_clk`` back to ``fabric_clk``.
+two-phase (toggle) request and acknowledge handshake with two-stage
+synchronizers. The sender holds the word in its own flops while a request is
+open, and the receiver takes it one synchronizer delay after the toggle
+arrives. The word is ``{path_up_toggle[PATHS-1:0],
+mdts_shift[PATHS-1:0][4:0], path_enable[PATHS-1:0], lba_shift[3:0],
+stripe_shift[4:0]}``. Because it is sent again as soon as a transfer ends, a
+reset of either side is followed by a complete copy within one round trip
+(at most 13 ``core_clk`` cycles were measured), with no refresh request. The
+same scheme sends the sensor enable, trim and threshold from ``fabric_clk`` to
+``ref_clk``, and the last code and alarm from ``ref_clk`` back to
+``fabric_clk``.
+
+A two-phase handshake has no return to zero, so after its own reset each side
+waits before it takes part again: ``ceil(4 T_far / T_own) + 3`` of its own
+cycles, where ``T`` is a clock period. That is long enough for the far side to
+see the reset and drop any half-finished transfer, so neither side takes a word
+twice or sees a toggle from before the reset. With the nominal periods the
+waits are 6 ``core_clk``, 10 and 23 ``fabric_clk`` and 4 ``ref_clk`` cycles,
+and a much slower ``fabric_clk`` would need longer ones.
 
 A path is brought up by writing 1 to its bit of ``PATH_UP``, which flips the
 path's toggle in the word. The core brings up each path whose toggle changed.
 The first word after a core reset sets the reference and brings up nothing;
-every path is up after a core reset.
+every path is up after a core reset. A fabric reset clears the toggles, which
+brings up every path whose toggle was 1, at a time when every path is
+disabled. A failure and a bring-up of one path in the same cycle leave the
+path down.
 
 Per-path counters and the up bits live in the core. An AHB read of them sends
-the register index to the core and waits for the value through a second
-handshake. If the core is in reset or not yet initialized, the read ends with
-an ERROR response instead. No signal crosses between ``core_clk`` and
+the register index (``haddr[9:2]``) to the core and waits for ``{index,
+value}`` through a second handshake. After every core start and every fabric
+reset ``csr`` first sends a flush request (index 0) and drops every response
+until the flush is answered, because a reset can make the far side repeat its
+last response. If the core is in reset or not yet initialized (the core
+port-enable flop, synchronized into ``fabric_clk``), the read ends with an
+ERROR response instead. No signal crosses between ``core_clk`` and
 ``ref_clk``.
 
 Thermal sensor
