@@ -259,6 +259,7 @@ module iosm
   logic                 select_found;
   logic                 select_usable;
   logic [PATH_BITS-1:0] select_path;
+  logic                 table_request;
   logic                 table_read;
   logic                 table_write;
   logic [9:0]           table_tag;
@@ -332,7 +333,6 @@ module iosm
   );
 
   sub_issue #(
-    .PATHS    (PATHS),
     .PATH_BITS(PATH_BITS)
   ) issue (
     .clk                (unit_clk[ISSUE]),
@@ -368,6 +368,7 @@ module iosm
     .giveup_status      (giveup_status),
     .merge_table_read   (merge_table_read),
     .merge_table_tag    (merge_table_tag[9:8]),
+    .table_request      (table_request),
     .table_read         (table_read),
     .table_write        (table_write),
     .table_tag          (table_tag),
@@ -394,6 +395,7 @@ module iosm
     .merge_table_read(merge_table_read),
     .merge_table_tag (merge_table_tag),
     .merge_table_data(merge_table_data),
+    .table_request   (table_request),
     .table_read      (table_read),
     .table_write     (table_write),
     .table_tag       (table_tag),

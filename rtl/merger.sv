@@ -85,19 +85,19 @@ module merger
   // input registers
   logic [2:0]  input_valid_q;
   completion_t input_q [3];
-  logic [2:0]  request;
-  logic [2:0]  grant;
+  logic [2:0]  grant_q;
+  logic [2:0]  input_valid;
   logic [1:0]  first_q;
+  logic [1:0]  first;
+  logic        init_done_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      input_valid_q <= '0;
-    end else begin
-      if (rdma_cqe_ready) input_valid_q[RDMA] <= rdma_cqe_valid;
-      if (tcp_cqe_ready) input_valid_q[TCP] <= tcp_cqe_valid;
-      if (giveup_ready) input_valid_q[GIVEUP] <= giveup_valid;
-    end
-  end
+  assign rdma_cqe_ready = !input_valid_q[RDMA] || grant_q[RDMA];
+  assign tcp_cqe_ready = !input_valid_q[TCP] || grant_q[TCP];
+  assign giveup_ready = !input_valid_q[GIVEUP] || grant_q[GIVEUP];
+
+  assign input_valid[RDMA] = rdma_cqe_ready ? rdma_cqe_valid : input_valid_q[RDMA];
+  assign input_valid[TCP] = tcp_cqe_ready ? tcp_cqe_valid : input_valid_q[TCP];
+  assign input_valid[GIVEUP] = giveup_ready ? giveup_valid : input_valid_q[GIVEUP];
 
   always_ff @(posedge clk) begin
     if (rdma_cqe_ready && rdma_cqe_valid) input_q[RDMA] <= unpack_cqe(rdma_cqe_data);
@@ -105,32 +105,32 @@ module merger
     if (giveup_ready && giveup_valid) input_q[GIVEUP] <= '{gen: '0, tag: giveup_tag, path: '0, status: giveup_status};
   end
 
-  assign rdma_cqe_ready = !input_valid_q[RDMA] || grant[RDMA];
-  assign tcp_cqe_ready = !input_valid_q[TCP] || grant[TCP];
-  assign giveup_ready = !input_valid_q[GIVEUP] || grant[GIVEUP];
-
-  // round robin, first_q has the highest priority
-  logic init_done_q;
-
-  assign request = input_valid_q & {3{init_done_q}};
-
+  // Round robin, with the grant decided from the next register contents one
+  // cycle ahead, so that the table read and the readys come from flops.
   always_comb begin
-    unique case (first_q)
-      2'd1: grant = request[TCP] ? 3'b010 : request[GIVEUP] ? 3'b100 : request[RDMA] ? 3'b001 : 3'b000;
-      2'd2: grant = request[GIVEUP] ? 3'b100 : request[RDMA] ? 3'b001 : request[TCP] ? 3'b010 : 3'b000;
-      default: grant = request[RDMA] ? 3'b001 : request[TCP] ? 3'b010 : request[GIVEUP] ? 3'b100 : 3'b000;
-    endcase
+    first = first_q;
+    if (grant_q[RDMA]) first = 2'd1;
+    if (grant_q[TCP]) first = 2'd2;
+    if (grant_q[GIVEUP]) first = 2'd0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      input_valid_q <= '0;
+      grant_q <= '0;
       first_q <= 2'd0;
-    end else if (grant[RDMA]) begin
-      first_q <= 2'd1;
-    end else if (grant[TCP]) begin
-      first_q <= 2'd2;
-    end else if (grant[GIVEUP]) begin
-      first_q <= 2'd0;
+    end else begin
+      input_valid_q <= input_valid;
+      first_q <= first;
+      if (!init_done_q) begin
+        grant_q <= '0;
+      end else begin
+        unique case (first)
+          2'd1: grant_q <= input_valid[TCP] ? 3'b010 : input_valid[GIVEUP] ? 3'b100 : input_valid[RDMA] ? 3'b001 : 3'b000;
+          2'd2: grant_q <= input_valid[GIVEUP] ? 3'b100 : input_valid[RDMA] ? 3'b001 : input_valid[TCP] ? 3'b010 : 3'b000;
+          default: grant_q <= input_valid[RDMA] ? 3'b001 : input_valid[TCP] ? 3'b010 : input_valid[GIVEUP] ? 3'b100 : 3'b000;
+        endcase
+      end
     end
   end
 
@@ -138,11 +138,11 @@ module merger
 
   always_comb begin
     selected = input_q[RDMA];
-    if (grant[TCP]) selected = input_q[TCP];
-    if (grant[GIVEUP]) selected = input_q[GIVEUP];
+    if (grant_q[TCP]) selected = input_q[TCP];
+    if (grant_q[GIVEUP]) selected = input_q[GIVEUP];
   end
 
-  assign merge_table_read = |grant;
+  assign merge_table_read = |grant_q;
   assign merge_table_tag = selected.tag;
 
   // table stage registers
@@ -157,19 +157,19 @@ module merger
   logic                   table_error_q;
   logic                   selected_failure;
 
-  assign selected_failure = !grant[GIVEUP] && selected.status[10:8] == SCT_PATH;
+  assign selected_failure = !grant_q[GIVEUP] && selected.status[10:8] == SCT_PATH;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_valid_q <= 1'b0;
     end else begin
-      table_valid_q <= |grant;
+      table_valid_q <= |grant_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      table_giveup_q <= grant[GIVEUP];
+    if (|grant_q) begin
+      table_giveup_q <= grant_q[GIVEUP];
       table_tag_q <= selected.tag;
       table_gen_q <= selected.gen;
       table_path_q <= selected.path[PATH_BITS-1:0];

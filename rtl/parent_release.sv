@@ -42,20 +42,44 @@ module parent_release
   logic [SLOTS-1:0]     error_q;
   logic [SLOT_BITS-1:0] fetch_slot_q;
   logic                 fetch;
+  logic                 clear_q;
+  logic [SLOT_BITS-1:0] clear_slot_q;
+
+  // The done bit of a fetched slot is cleared one cycle late, which keeps the
+  // fetch decision off the 512 bit enables. The fetch pointer has moved on by
+  // then, and the slot is not reused before the host takes its CQE.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) clear_slot_q <= fetch_slot_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done_q <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (done_valid && done_slot == SLOT_BITS'(slot)) begin
+          done_q[slot] <= 1'b1;
+        end else if (clear_q && clear_slot_q == SLOT_BITS'(slot)) begin
+          done_q[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       error_q <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (fetch && fetch_slot_q == SLOT_BITS'(slot)) begin
-          done_q[slot] <= 1'b0;
-          error_q[slot] <= 1'b0;
-        end else if (done_valid && done_slot == SLOT_BITS'(slot)) begin
-          done_q[slot] <= 1'b1;
-          error_q[slot] <= done_error;
-        end
+        if (done_valid && done_slot == SLOT_BITS'(slot)) error_q[slot] <= done_error;
       end
     end
   end
@@ -167,6 +191,6 @@ module parent_release
 
   assign release_head = head_q;
 
-  assign clock_request = rst || done_valid || fetch_done || arriving_q || output_valid_q || buffer_count_q != '0;
+  assign clock_request = rst || done_valid || fetch_done || clear_q || arriving_q || output_valid_q || buffer_count_q != '0;
 
 endmodule

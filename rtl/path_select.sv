@@ -109,6 +109,27 @@ module path_select
   end
 
   // credit and outstanding updates
+  // The counts step by one, written as bit flips under a prefix of ones or zeros. Plain
+  // adders here get shared by synthesis into one adder fed by take, which puts a carry
+  // chain after the pick.
+  logic [7:0]            credit_up [PATHS];
+  logic [7:0]            credit_down [PATHS];
+  logic [COUNT_BITS-1:0] outstanding_up [PATHS];
+  logic [COUNT_BITS-1:0] outstanding_down [PATHS];
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      for (int i = 0; i < 8; i++) begin
+        credit_up[p][i] = credit[p][i] ^ (&(credit[p] | ~(8'hff >> (8 - i))));
+        credit_down[p][i] = credit[p][i] ^ ~(|(credit[p] & (8'hff >> (8 - i))));
+      end
+      for (int i = 0; i < COUNT_BITS; i++) begin
+        outstanding_up[p][i] = outstanding[p][i] ^ (&(outstanding[p] | ~(COUNT_BITS'('1) >> (COUNT_BITS - i))));
+        outstanding_down[p][i] = outstanding[p][i] ^ ~(|(outstanding[p] & (COUNT_BITS'('1) >> (COUNT_BITS - i))));
+      end
+    end
+  end
+
   // has_credit mirrors credit != 0 in its own flop to keep the compare out of the pick.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PATHS; p++) begin
@@ -116,11 +137,11 @@ module path_select
         credit[p] <= 8'd0;
         has_credit[p] <= 1'b0;
       end else if (take[p] & ~sub_credit[p]) begin
-        credit[p] <= credit[p] - 8'd1;
+        credit[p] <= credit_down[p];
         has_credit[p] <= credit[p] != 8'd1;
       end else if (sub_credit[p] & ~take[p]) begin
         if (credit[p] != 8'd255) begin
-          credit[p] <= credit[p] + 8'd1;
+          credit[p] <= credit_up[p];
         end
         has_credit[p] <= 1'b1;
       end
@@ -128,9 +149,9 @@ module path_select
       if (rst) begin
         outstanding[p] <= '0;
       end else if (take[p] & ~retired[p]) begin
-        outstanding[p] <= outstanding[p] + COUNT_BITS'(1);
+        outstanding[p] <= outstanding_up[p];
       end else if (retired[p] & ~take[p]) begin
-        outstanding[p] <= outstanding[p] - COUNT_BITS'(1);
+        outstanding[p] <= outstanding_down[p];
       end
     end
   end

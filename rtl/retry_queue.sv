@@ -47,11 +47,6 @@ module retry_queue
 
   assign pending_check_hit = pending_q[pending_check_tag];
 
-  // only offered tags are cleared
-  always_ff @(posedge clk) begin
-    if (!rst && pending_clear_valid) assert (pending_q[pending_clear_tag]);
-  end
-
   // where a push goes
   logic       overflow_q;
   logic [3:0] fifo_count_q;

@@ -1,8 +1,8 @@
 // Splitter: cuts reads and writes at multiples of the cut size, one piece a cycle.
-// A parent is prepared as it is taken from ingress (distance to the first cut, LBA count),
-// then the cut loop runs on a 16-bit offset and count only, so the 64-bit address sums
-// stay out of the loop. Each piece leaves in a register with its rewritten command, its
-// table entry (tag, generation and path still to be filled in) and its size class.
+// A parent is prepared as it is taken from ingress, then the cut loop advances the offset,
+// the count and the low address bits, with the upper address bits incremented ahead. Pieces
+// leave through a two-entry queue with their rewritten command, table entry and size class,
+// so the cut runs on flop state only and the issue decision never reaches back in here.
 module splitter
   import iosm_pkg::*;
 #(
@@ -52,6 +52,7 @@ module splitter
   logic [22:0] below_cut;
   logic [10:0] cut_mask;
   logic [11:0] cut_lbas;
+  logic [20:0] cut_bytes;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -65,6 +66,7 @@ module splitter
   assign below_cut = {3'b000, ~bound, 12'hfff};
   assign cut_mask = 11'(below_cut >> lba_shift);
   assign cut_lbas = {cut_mask, 1'b1} & ~{1'b0, cut_mask};
+  assign cut_bytes = {below_cut[19:0], 1'b1} & ~below_cut[20:0];
 
   // parent preparation
   logic [7:0]  opcode;
@@ -88,9 +90,14 @@ module splitter
   logic         held_invalid;
   logic [15:0]  remaining;
   logic [11:0]  distance;
+  logic [20:0]  distance_bytes;
   logic [15:0]  offset;
   logic [11:0]  index;
+  logic [15:0]  slba_low;
+  logic         slba_carry;
   logic [47:0]  slba_high_next;
+  logic [27:0]  address_low;
+  logic         address_carry;
   logic [35:0]  address_high_next;
 
   // cut
@@ -100,11 +107,26 @@ module splitter
   logic        emit;
   logic        load;
 
+  // The running address and SLBA advance with each piece in their low bits only, and keep
+  // the carry out of them. The loop is a 28-bit add and the piece needs no add of its own.
+  logic [28:0] address_low_next;
+  logic [16:0] slba_low_next;
+
+  assign address_low_next = {1'b0, address_low} + {8'd0, distance_bytes};
+  assign slba_low_next = {1'b0, slba_low} + {5'd0, distance};
+
   assign last = remaining <= {4'd0, distance};
   assign length = last ? remaining[11:0] : distance;
   assign length_minus_one = 11'(length - 12'd1);
 
-  assign emit = held_valid & (~piece_valid | piece_ready);
+  // piece queue
+  logic [1:0] queued;
+  logic       queue_write;
+  logic       queue_read;
+  logic       take;
+
+  assign emit = held_valid & (queued != 2'd2);
+  assign take = piece_valid & piece_ready;
   assign parent_ready = ~held_valid | (emit & last);
   assign load = parent_valid & parent_ready;
 
@@ -127,42 +149,48 @@ module splitter
       held_invalid <= split & too_large;
       remaining <= (split & ~too_large) ? lba_count[15:0] : 16'd1;
       distance <= first_distance;
+      distance_bytes <= 21'({9'd0, first_distance} << lba_shift);
       offset <= 16'd0;
       index <= 12'd0;
-      slba_high_next <= parent_desc[PD_SLBA_LO + 16 +: 48] + 48'd1;
-      address_high_next <= parent_desc[PD_SGL_LO + 28 +: 36] + 36'd1;
+      slba_low <= parent_desc[PD_SLBA_LO +: 16];
+      slba_carry <= 1'b0;
+      address_low <= parent_desc[PD_SGL_LO +: 28];
+      address_carry <= 1'b0;
     end else if (emit) begin
       remaining <= remaining - {4'd0, distance};
       distance <= cut_lbas;
+      distance_bytes <= cut_bytes;
       offset <= offset + {4'd0, distance};
       index <= index + 12'd1;
+      slba_low <= slba_low_next[15:0];
+      slba_carry <= slba_carry | slba_low_next[16];
+      address_low <= address_low_next[27:0];
+      address_carry <= address_carry | address_low_next[28];
+    end
+  end
+
+  // The incremented upper bits are only needed once a carry has been seen, which is never
+  // before the second piece, so they are formed from the held parent a cycle after loading.
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      slba_high_next <= held_desc[PD_SLBA_LO + 16 +: 48] + 48'd1;
+      address_high_next <= held_desc[PD_SGL_LO + 28 +: 36] + 36'd1;
     end
   end
 
   // piece fields
-  logic [63:0]  slba;
-  logic [63:0]  address;
-  logic [27:0]  byte_offset;
   logic [23:0]  byte_length;
-  logic [16:0]  slba_low;
-  logic [28:0]  address_low;
   logic [63:0]  piece_slba;
   logic [63:0]  piece_address;
   logic [3:0]   length_bits;
   logic [255:0] command;
   logic [63:0]  entry;
 
-  assign slba = held_desc[PD_SLBA_LO +: 64];
-  assign address = held_desc[PD_SGL_LO +: 64];
-  assign byte_offset = {12'd0, offset} << lba_shift;
   assign byte_length = {12'd0, length} << lba_shift;
 
-  // Split sums: the upper bits were incremented when the parent was taken, and the carry
-  // out of the low part selects them. This keeps 64-bit carry chains out of the cycle.
-  assign slba_low = {1'b0, slba[15:0]} + {1'b0, offset};
-  assign address_low = {1'b0, address[27:0]} + {1'b0, byte_offset};
-  assign piece_slba = {slba_low[16] ? slba_high_next : slba[63:16], slba_low[15:0]};
-  assign piece_address = {address_low[28] ? address_high_next : address[63:28], address_low[27:0]};
+  // the carry out of the low bits picks the incremented upper bits
+  assign piece_slba = {slba_carry ? slba_high_next : held_desc[PD_SLBA_LO + 16 +: 48], slba_low};
+  assign piece_address = {address_carry ? address_high_next : held_desc[PD_SGL_LO + 28 +: 36], address_low};
 
   // bits needed for length - 1, that is log2 of the length rounded up
   always_comb begin
@@ -194,26 +222,56 @@ module splitter
     entry[TE_COUNT_LO +: 12] = last ? index : 12'd0;
   end
 
-  // piece register
+  logic [63:0]  queue_entry [2];
+  logic [255:0] queue_command [2];
+  logic [15:0]  queue_nlb [2];
+  logic [4:0]   queue_class [2];
+  logic         queue_invalid [2];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      piece_valid <= 1'b0;
-    end else if (emit) begin
-      piece_valid <= 1'b1;
-    end else if (piece_ready) begin
-      piece_valid <= 1'b0;
+      queued <= 2'd0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      queued <= queued + {1'b0, emit} - {1'b0, take};
+      if (emit) begin
+        queue_write <= ~queue_write;
+      end
+      if (take) begin
+        queue_read <= ~queue_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      piece_entry <= entry;
-      piece_command <= command;
-      piece_nlb <= held_split ? {5'd0, length_minus_one} : held_nlb;
-      piece_class <= held_split ? {1'b0, length_bits} + {1'b0, lba_shift} : 5'd0;
-      piece_invalid <= held_invalid;
+      queue_entry[queue_write] <= entry;
+      queue_command[queue_write] <= command;
+      queue_nlb[queue_write] <= held_split ? {5'd0, length_minus_one} : held_nlb;
     end
   end
+
+  // The class and hand-back flag feed the path selector in every cycle, so they are reset
+  // to keep its outputs known while the queue is empty.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_class[0] <= 5'd0;
+      queue_class[1] <= 5'd0;
+      queue_invalid[0] <= 1'b0;
+      queue_invalid[1] <= 1'b0;
+    end else if (emit) begin
+      queue_class[queue_write] <= held_split ? {1'b0, length_bits} + {1'b0, lba_shift} : 5'd0;
+      queue_invalid[queue_write] <= held_invalid;
+    end
+  end
+
+  assign piece_valid = queued != 2'd0;
+  assign piece_entry = queue_entry[queue_read];
+  assign piece_command = queue_command[queue_read];
+  assign piece_nlb = queue_nlb[queue_read];
+  assign piece_class = queue_class[queue_read];
+  assign piece_invalid = queue_invalid[queue_read];
 
   assign clock_request = rst | parent_valid | held_valid | piece_valid;
 

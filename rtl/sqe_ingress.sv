@@ -1,8 +1,9 @@
 // Ingress: host SQE skid buffer and parent slot assignment.
-// A parent takes the ring tail {lap, slot} as it is accepted, and host_sqe_ready comes
-// straight from a flop that also covers a full ring. The cycle after acceptance, the parent
-// descriptor and the release ring entry are written from whichever buffer register took
-// the parent, independent of when the splitter takes it.
+// The skid buffer is a two-entry queue addressed by pointers, so the splitter's take only
+// flips a read pointer and never reaches the 300-bit entries. A parent takes the ring tail
+// {lap, slot} as it is accepted, and host_sqe_ready comes straight from a flop that also
+// covers a full ring. The cycle after acceptance, the parent descriptor and the release
+// ring entry are written from the entry that took the parent.
 module sqe_ingress
   import iosm_pkg::*;
 (
@@ -40,13 +41,13 @@ module sqe_ingress
     logic [255:0] desc;
   } parent_t;
 
-  parent_t incoming;
-  parent_t front;
-  parent_t spare;
-  logic    front_valid;
-  logic    spare_valid;
-  logic    write_pending;
-  logic    write_from_spare;
+  parent_t    incoming;
+  parent_t    entries [2];
+  logic [1:0] queued;
+  logic       write_index;
+  logic       read_index;
+  logic       write_pending;
+  logic       written_index;
   logic [9:0] tail;
 
   // fields kept from the SQE
@@ -55,45 +56,41 @@ module sqe_ingress
     incoming.qid = host_sqe_qid;
     incoming.cid = host_sqe_data[31:16];
     incoming.nlb = host_sqe_data[399:384];
-    incoming.desc[PD_CDW0_LO +: 16] = host_sqe_data[15:0];
-    incoming.desc[PD_NSID_LO +: 32] = host_sqe_data[63:32];
-    incoming.desc[PD_SGL_LO +: 128] = host_sqe_data[319:192];
-    incoming.desc[PD_SLBA_LO +: 64] = host_sqe_data[383:320];
-    incoming.desc[PD_FLAGS_LO +: 16] = host_sqe_data[415:400];
+    // descriptor layout: CDW12 flags, SLBA, SGL descriptor, NSID, CDW0[15:0]
+    incoming.desc = {host_sqe_data[415:400], host_sqe_data[383:320], host_sqe_data[319:192], host_sqe_data[63:32], host_sqe_data[15:0]};
   end
 
   // skid buffer
-  logic accept;
-  logic hand_off;
-  logic front_free;
-  logic spare_next;
-  logic full_now;
-  logic full_after;
+  logic       accept;
+  logic       hand_off;
+  logic [1:0] queued_next;
+  logic       full_now;
+  logic       full_after;
   logic [9:0] tail_after;
 
   assign accept = host_sqe_valid & host_sqe_ready;
-  assign hand_off = front_valid & parent_ready;
-  assign front_free = ~front_valid | hand_off;
-  assign spare_next = ~front_free & (spare_valid | accept);
+  assign hand_off = parent_valid & parent_ready;
+  assign queued_next = queued + {1'b0, accept} - {1'b0, hand_off};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      front_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      queued <= 2'd0;
+      write_index <= 1'b0;
+      read_index <= 1'b0;
     end else begin
-      front_valid <= ~front_free | spare_valid | accept;
-      spare_valid <= spare_next;
+      queued <= queued_next;
+      if (accept) begin
+        write_index <= ~write_index;
+      end
+      if (hand_off) begin
+        read_index <= ~read_index;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (front_free & spare_valid) begin
-      front <= spare;
-    end else if (front_free & accept) begin
-      front <= incoming;
-    end
-    if (~front_free & accept) begin
-      spare <= incoming;
+    if (accept) begin
+      entries[write_index] <= incoming;
     end
   end
 
@@ -112,7 +109,7 @@ module sqe_ingress
       if (accept) begin
         tail <= tail_after;
       end
-      host_sqe_ready <= ~spare_next & ~(accept ? full_after : full_now);
+      host_sqe_ready <= (queued_next != 2'd2) & ~(accept ? full_after : full_now);
     end
   end
 
@@ -125,10 +122,10 @@ module sqe_ingress
     end else begin
       write_pending <= accept;
     end
-    write_from_spare <= ~front_free;
+    written_index <= write_index;
   end
 
-  assign written = write_from_spare ? spare : front;
+  assign written = entries[written_index];
 
   assign desc_write = write_pending;
   assign desc_write_slot = written.slot[8:0];
@@ -137,11 +134,14 @@ module sqe_ingress
   assign ring_write_slot = written.slot[8:0];
   assign ring_write_data = {12'd0, written.qid, written.cid};
 
-  assign parent_valid = front_valid;
-  assign parent_slot = front.slot;
-  assign parent_desc = front.desc;
-  assign parent_nlb = front.nlb;
+  parent_t oldest;
 
-  assign clock_request = rst | host_sqe_valid | front_valid | spare_valid | write_pending | ~host_sqe_ready;
+  assign oldest = entries[read_index];
+  assign parent_valid = queued != 2'd0;
+  assign parent_slot = oldest.slot;
+  assign parent_desc = oldest.desc;
+  assign parent_nlb = oldest.nlb;
+
+  assign clock_request = rst | host_sqe_valid | (queued != 2'd0) | write_pending | ~host_sqe_ready;
 
 endmodule

@@ -1,13 +1,11 @@
 // Issue stage: tag allocation, table write, sub-SQE formation and reissue.
 // A new piece leaves in the cycle it gets a path and a tag from a free list whose table bank
-// the merger is not reading; its table entry is written in that same cycle. Retries run
+// the merger is not reading, and its table entry is written in that same cycle. Retries run
 // through a small state machine (table read, descriptor read, rebuild, pick) and take the
-// issue slot ahead of new pieces. A retry without a usable path, or after three reissues,
-// and a new piece that cannot be issued at all, are handed back to the merger.
+// issue slot ahead of new pieces. Whatever cannot be issued at all goes back to the merger.
 module sub_issue
   import iosm_pkg::*;
 #(
-  parameter int PATHS = 8,
   parameter int PATH_BITS = 3
 ) (
   input  logic                 clk,
@@ -50,6 +48,7 @@ module sub_issue
 
   input  logic                 merge_table_read,
   input  logic [9:8]           merge_table_tag,
+  output logic                 table_request,
   output logic                 table_read,
   output logic                 table_write,
   output logic [9:0]           table_tag,
@@ -76,6 +75,7 @@ module sub_issue
     ENTRY,
     DESC,
     FORM,
+    SUM,
     PICK,
     GIVEUP
   } reissue_state_t;
@@ -171,6 +171,9 @@ module sub_issue
   assign select_class = reissue_picking ? reissue_class : piece_class;
 
   // table access
+  // table_request is an early, flop-based superset of read and write for the table's clock gate.
+  assign table_request = piece_valid | (state == READ) | reissue_picking;
+
   always_comb begin
     table_read = reissue_reading;
     table_write = new_fire | new_handback | reissue_fire;
@@ -216,6 +219,9 @@ module sub_issue
           end
         end
         FORM: begin
+          state <= SUM;
+        end
+        SUM: begin
           state <= PICK;
         end
         PICK: begin
@@ -284,34 +290,41 @@ module sub_issue
     end
   end
 
-  // The descriptor arrives late from the macro, so it is only captured here. The address
-  // sums are formed from the captured copy while the reissue waits for its path.
-  always_ff @(posedge clk) begin
-    if (state == FORM) begin
-      reissue_command <= desc_read_data;
-    end
-    if (state == DESC) begin
-      reissue_class <= whole ? 5'd0 : {1'b0, length_bits} + {1'b0, lba_shift};
-    end
-  end
-
   logic [27:0]  byte_offset;
   logic [16:0]  slba_low;
   logic [28:0]  address_low;
+  logic [47:0]  slba_high_next;
+  logic [35:0]  address_high_next;
   logic [255:0] reissue_sum;
 
-  assign byte_offset = {12'd0, offset} << lba_shift;
   assign slba_low = {1'b0, reissue_command[PD_SLBA_LO +: 16]} + {1'b0, offset};
   assign address_low = {1'b0, reissue_command[PD_SGL_LO +: 28]} + {1'b0, byte_offset};
+  assign slba_high_next = reissue_command[PD_SLBA_LO + 16 +: 48] + 48'd1;
+  assign address_high_next = reissue_command[PD_SGL_LO + 28 +: 36] + 36'd1;
 
   always_comb begin
     reissue_sum = reissue_command;
     if (~whole) begin
       reissue_sum[PD_SGL_LO +: 28] = address_low[27:0];
-      reissue_sum[PD_SGL_LO + 28 +: 36] = reissue_command[PD_SGL_LO + 28 +: 36] + {35'd0, address_low[28]};
+      reissue_sum[PD_SGL_LO + 28 +: 36] = address_low[28] ? address_high_next : reissue_command[PD_SGL_LO + 28 +: 36];
       reissue_sum[PD_SGL_LO + 64 +: 24] = 24'({12'd0, length} << lba_shift);
       reissue_sum[PD_SLBA_LO +: 16] = slba_low[15:0];
-      reissue_sum[PD_SLBA_LO + 16 +: 48] = reissue_command[PD_SLBA_LO + 16 +: 48] + {47'd0, slba_low[16]};
+      reissue_sum[PD_SLBA_LO + 16 +: 48] = slba_low[16] ? slba_high_next : reissue_command[PD_SLBA_LO + 16 +: 48];
+    end
+  end
+
+  // The descriptor arrives late from the macro, so it is captured first and the address
+  // sums are written over the captured copy in the next cycle.
+  always_ff @(posedge clk) begin
+    if (state == FORM) begin
+      reissue_command <= desc_read_data;
+    end
+    if (state == SUM) begin
+      reissue_command <= reissue_sum;
+    end
+    if (state == DESC) begin
+      reissue_class <= whole ? 5'd0 : {1'b0, length_bits} + {1'b0, lba_shift};
+      byte_offset <= 28'({12'd0, offset} << lba_shift);
     end
   end
 
@@ -362,7 +375,7 @@ module sub_issue
 
   always_ff @(posedge clk) begin
     if (reissue_picking) begin
-      sub_command <= reissue_sum;
+      sub_command <= reissue_command;
       sub_nlb <= whole ? offset : {5'd0, length_minus_one};
     end else if (piece_valid) begin
       sub_command <= piece_command;

@@ -1,7 +1,5 @@
 // Sub-command table, 1,024 x 64 in four single-port banks (bank = tag[9:8])
-module sub_table
-  import iosm_pkg::*;
-(
+module sub_table (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -12,6 +10,7 @@ module sub_table
   input  logic [9:0]  merge_table_tag,
   output logic [63:0] merge_table_data,
 
+  input  logic        table_request,
   input  logic        table_read,
   input  logic        table_write,
   input  logic [9:0]  table_tag,
@@ -72,6 +71,6 @@ module sub_table
   assign merge_table_data = read_data[merge_bank];
   assign table_rdata = read_data[issue_bank];
 
-  assign clock_request = rst | merge_table_read | table_read | table_write;
+  assign clock_request = rst | merge_table_read | table_request;
 
 endmodule

@@ -1,10 +1,8 @@
 // Tag free lists: four FIFOs of {generation, tag}, one for each sub-command table bank.
 // The lists live in two register files (lists 0 and 1 in the first, 2 and 3 in the second),
-// four entries to a word. The front of each list is kept in a four-entry flop queue that is
+// four entries to a word. The front of each list is kept in a four-entry flop ring that is
 // refilled one entry a cycle, so allocation never waits on a register file read.
-module tag_pool
-  import iosm_pkg::*;
-(
+module tag_pool (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -23,10 +21,10 @@ module tag_pool
   output logic        busy
 );
 
-  localparam int DEPTH = 4;
-
   // list state
-  logic [15:0] queue [4][DEPTH];
+  logic [15:0] queue [4][4];
+  logic [2:0]  queue_read [4];
+  logic [2:0]  queue_write [4];
   logic [2:0]  occupancy [4];
   logic [8:0]  stored_head [4];
   logic [8:0]  stored_tail [4];
@@ -59,13 +57,14 @@ module tag_pool
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       logic [3:0] filled;
+      occupancy[l] = queue_write[l] - queue_read[l];
       arriving[l] = arriving_valid[l / 2] & (arriving_odd[l / 2] == l[0]);
       pushed[l] = free_valid & (free_tag[9:8] == 2'(l));
       popped[l] = pop_valid & (pop_list == 2'(l));
       filled = {1'b0, occupancy[l]} + {3'd0, arriving[l]};
       // A push into the word that holds the list head would make the read undefined,
       // so the refill skips that cycle.
-      wanted[l] = init_done & (stored_head[l] != stored_tail[l]) & (filled < 4'(DEPTH))
+      wanted[l] = init_done & (stored_head[l] != stored_tail[l]) & (filled < 4'd4)
                 & ~(pushed[l] & (stored_tail[l][7:2] == stored_head[l][7:2]));
     end
   end
@@ -147,33 +146,32 @@ module tag_pool
     end
   end
 
-  // head queues
+  // head rings
+  // A pop only moves a read pointer, so the late allocation decision drives a few flops
+  // instead of the whole ring.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      logic [2:0]  slot;
-      logic [15:0] entry;
-      slot = occupancy[l] - {2'd0, popped[l]};
-      entry = read_data[l / 2][16 * arriving_lane[l / 2] +: 16];
       if (rst) begin
-        occupancy[l] <= '0;
+        queue_read[l] <= '0;
+        queue_write[l] <= '0;
       end else begin
-        occupancy[l] <= slot + {2'd0, arriving[l]};
-      end
-      if (popped[l]) begin
-        for (int i = 0; i < DEPTH - 1; i++) begin
-          queue[l][i] <= queue[l][i + 1];
+        if (popped[l]) begin
+          queue_read[l] <= queue_read[l] + 3'd1;
+        end
+        if (arriving[l]) begin
+          queue_write[l] <= queue_write[l] + 3'd1;
         end
       end
       if (arriving[l]) begin
-        queue[l][slot[1:0]] <= entry;
+        queue[l][queue_write[l][1:0]] <= read_data[l / 2][16 * arriving_lane[l / 2] +: 16];
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      head_valid[l] = occupancy[l] != 3'd0;
-      head_entries[16 * l +: 16] = queue[l][0];
+      head_valid[l] = queue_read[l] != queue_write[l];
+      head_entries[16 * l +: 16] = queue[l][queue_read[l][1:0]];
     end
   end
 
