@@ -315,8 +315,9 @@ Where requests meet
      - the read returns the written value
    * - An AHB write of a configuration register while traffic runs
      - takes effect in the core within 16 ``core_clk`` cycles after the write
-       ends, at a piece boundary; see Splitting in :doc:`spec`. The stripe and
-       LBA size must not change while a parent is outstanding
+       ends, for every parent that enters the splitter from then on; see
+       Splitting in :doc:`spec`. The stripe and LBA size must not change while
+       a parent is outstanding
    * - An AHB read of a core register during a core reset
      - ERROR response, no hang
    * - An AHB transfer whose address phase meets a fabric reset

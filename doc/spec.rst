@@ -188,10 +188,14 @@ most 4,096 pieces, a piece at most 2,048 LBAs and an offset at most
 
 The stripe and LBA size must only change while no parent is outstanding.
 Path enables and maximum transfers may change at any time. A change reaches the
-splitter within 16 ``core_clk`` cycles after the AHB write ends, and takes
-effect at a piece boundary; a parent in progress may have pieces cut under the
-old and the new cut size, each piece still fitting every path enabled when it
-was cut.
+splitter within 16 ``core_clk`` cycles after the AHB write ends. Each parent is
+cut with the cut size in force when it enters the splitter, and keeps it for
+all its pieces, so no piece crosses a cut boundary. A piece that is larger
+than the maximum transfer of every usable path after such a change is handed
+back with the host pathing error, like a reissue with no path large enough.
+
+Whole commands (opcodes other than 01h and 02h) count as the smallest size
+class, so any usable path can take them.
 
 Path selection
 --------------

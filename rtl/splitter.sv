@@ -91,6 +91,8 @@ module splitter
   logic [15:0]  remaining;
   logic [11:0]  distance;
   logic [20:0]  distance_bytes;
+  logic [11:0]  parent_cut_lbas;
+  logic [20:0]  parent_cut_bytes;
   logic [15:0]  offset;
   logic [11:0]  index;
   logic [15:0]  slba_low;
@@ -150,6 +152,10 @@ module splitter
       remaining <= (split & ~too_large) ? lba_count[15:0] : 16'd1;
       distance <= first_distance;
       distance_bytes <= 21'({9'd0, first_distance} << lba_shift);
+      // The cut size is kept for the whole parent, so that a configuration
+      // change in mid-parent never leaves a piece across a cut boundary.
+      parent_cut_lbas <= cut_lbas;
+      parent_cut_bytes <= cut_bytes;
       offset <= 16'd0;
       index <= 12'd0;
       slba_low <= parent_desc[PD_SLBA_LO +: 16];
@@ -158,8 +164,8 @@ module splitter
       address_carry <= 1'b0;
     end else if (emit) begin
       remaining <= remaining - {4'd0, distance};
-      distance <= cut_lbas;
-      distance_bytes <= cut_bytes;
+      distance <= parent_cut_lbas;
+      distance_bytes <= parent_cut_bytes;
       offset <= offset + {4'd0, distance};
       index <= index + 12'd1;
       slba_low <= slba_low_next[15:0];
