@@ -1,10 +1,10 @@
 // The merger takes one sub-completion a cycle, round robin from the RDMA
-// stream, the TCP stream and the issue unit's hand-backs, and looks up its
-// sub-command table entry in the next cycle to drop stale completions. The
-// cycle after that reads the parent context, merges the count and first error
-// and writes the entry back, taking the value from a bypass register when the
-// completion right ahead of it hit the same parent. After reset we write every
-// context entry as not started before any completion is taken.
+// stream, the TCP stream and the issue unit's hand-backs, and reads its
+// sub-command table entry to drop stale completions. The next cycle reads the
+// parent context, merges the count and first error and writes the entry back,
+// taking the value from a bypass register when the completion right ahead hit
+// the same parent. After reset we write every context entry as not started
+// before any completion is taken.
 module merger
   import iosm_pkg::*;
 #(
@@ -82,6 +82,13 @@ module merger
     unpack_cqe.status = cqe[127:113];
   endfunction
 
+  function automatic completion_t unpack_giveup(input logic [TAG_BITS-1:0] tag, input logic [STATUS_BITS-1:0] status);
+    unpack_giveup.gen = '0;
+    unpack_giveup.tag = tag;
+    unpack_giveup.path = '0;
+    unpack_giveup.status = status;
+  endfunction
+
   // input registers
   logic [2:0]  input_valid_q;
   completion_t input_q [3];
@@ -102,7 +109,7 @@ module merger
   always_ff @(posedge clk) begin
     if (rdma_cqe_ready && rdma_cqe_valid) input_q[RDMA] <= unpack_cqe(rdma_cqe_data);
     if (tcp_cqe_ready && tcp_cqe_valid) input_q[TCP] <= unpack_cqe(tcp_cqe_data);
-    if (giveup_ready && giveup_valid) input_q[GIVEUP] <= '{gen: '0, tag: giveup_tag, path: '0, status: giveup_status};
+    if (giveup_ready && giveup_valid) input_q[GIVEUP] <= unpack_giveup(giveup_tag, giveup_status);
   end
 
   // Round robin, with the grant decided from the next register contents one
@@ -144,6 +151,7 @@ module merger
 
   assign merge_table_read = |grant_q;
   assign merge_table_tag = selected.tag;
+  assign pending_check_tag = selected.tag;
 
   // table stage registers
   logic                   table_valid_q;
@@ -155,7 +163,9 @@ module merger
   logic [STATUS_BITS-1:0] table_status_q;
   logic                   table_failure_q;
   logic                   table_error_q;
+  logic                   table_pending_q;
   logic                   selected_failure;
+  logic                   pending_early;
 
   assign selected_failure = !grant_q[GIVEUP] && selected.status[10:8] == SCT_PATH;
 
@@ -177,6 +187,7 @@ module merger
       table_status_q <= selected.status;
       table_failure_q <= selected_failure;
       table_error_q <= selected.status != '0 && !selected_failure;
+      table_pending_q <= pending_early;
     end
   end
 
@@ -205,13 +216,14 @@ module merger
   logic accept;
   logic bypass;
 
-  assign pending_check_tag = table_tag_q;
-
-  // A failure one stage ahead sets its pending bit only at the end of this
-  // cycle, so we compare against it directly.
+  // The pending bit is looked up one cycle early. A failure that is merged
+  // in that cycle or the next sets its bit too late to be seen, so both are
+  // compared here. A bit cleared meanwhile needs no care, because the
+  // reissued sub-command cannot have completed yet.
+  assign pending_early = pending_check_hit || (merge_valid_q && merge_failure_q && merge_tag_q == selected.tag);
   assign pending_ahead = merge_valid_q && merge_failure_q && merge_tag_q == table_tag_q;
 
-  assign stale = entry_gen != table_gen_q || !table_path_legal_q || entry_path != 4'(table_path_q) || pending_check_hit || pending_ahead;
+  assign stale = entry_gen != table_gen_q || !table_path_legal_q || entry_path != 4'(table_path_q) || table_pending_q || pending_ahead;
   assign accept = table_valid_q && (table_giveup_q || !stale);
 
   // same parent as the merge ahead

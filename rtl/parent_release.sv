@@ -84,9 +84,14 @@ module parent_release
     end
   end
 
-  // next slot in order, taken straight from the merger in its done cycle
-  logic done_now;
-  logic stored_done;
+  // Done flag of the next slot in order. We keep it in a flop and look one
+  // slot ahead, because a 512 to 1 lookup plus the context grant round trip
+  // would not fit the cycle. A done from the merger in this cycle counts too.
+  logic [SLOT_BITS-1:0] next_slot_q;
+  logic window_done_q;
+  logic window_error_q;
+  logic set_here;
+  logic set_next;
   logic fetch_done;
   logic fetch_error;
   logic [1:0] buffer_count_q;
@@ -96,10 +101,28 @@ module parent_release
   logic room;
   logic attempt;
 
-  assign done_now = done_valid && done_slot == fetch_slot_q;
-  assign stored_done = done_q[fetch_slot_q];
-  assign fetch_done = stored_done || done_now;
-  assign fetch_error = stored_done ? error_q[fetch_slot_q] : done_error;
+  assign set_here = done_valid && done_slot == fetch_slot_q;
+  assign set_next = done_valid && done_slot == next_slot_q;
+  assign fetch_done = window_done_q || set_here;
+  assign fetch_error = window_done_q ? window_error_q : done_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_done_q <= 1'b0;
+    end else if (fetch) begin
+      window_done_q <= done_q[next_slot_q] || set_next;
+    end else begin
+      window_done_q <= fetch_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      window_error_q <= set_next ? done_error : error_q[next_slot_q];
+    end else begin
+      window_error_q <= fetch_error;
+    end
+  end
 
   // Room is counted from flops only, so the ring read does not wait for
   // host_cqe_ready. Three places cover one fetch a cycle.
@@ -116,9 +139,13 @@ module parent_release
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_slot_q <= '0;
+      next_slot_q <= SLOT_BITS'(1);
       arriving_q <= 1'b0;
     end else begin
-      fetch_slot_q <= fetch_slot_q + SLOT_BITS'(fetch);
+      if (fetch) begin
+        fetch_slot_q <= next_slot_q;
+        next_slot_q <= next_slot_q + SLOT_BITS'(1);
+      end
       arriving_q <= fetch;
     end
   end

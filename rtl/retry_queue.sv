@@ -1,8 +1,8 @@
 // The retry queue holds failed sub-command tags until the issue unit reissues
 // them. The oldest tags sit in an 8-entry flop FIFO and newer ones in the
-// retry SRAM, so a push never waits for the single SRAM port. When both are
-// full we enter overflow mode, in which a retry is recorded only in the
-// pending vector, and once the queue has drained we scan the vector instead.
+// retry SRAM, so a push never waits for the single SRAM port. When a push
+// finds both full we enter overflow mode, in which a retry is recorded only in
+// the pending vector, and once the queue has drained we scan the vector.
 module retry_queue
   import iosm_pkg::*;
 (
@@ -138,10 +138,13 @@ module retry_queue
     end
   end
 
-  // pending vector scan, 32 words of 32 bits
+  // Pending vector scan, 32 words of 32 bits. The word is picked with a
+  // one-hot pointer, which keeps the 1,024 bit select shallow.
   logic        scanning_q;
   logic        dirty_q;
   logic [4:0]  scan_word_q;
+  logic [31:0] scan_select_q;
+  logic [31:0] scan_bits;
   logic [4:0]  scan_bit_q;
   logic        queue_empty;
   logic        pass_start;
@@ -155,10 +158,17 @@ module retry_queue
   assign queue_empty = fifo_count_q == '0 && sram_count_q == '0 && !refill_pending_q;
   assign pass_start = overflow_q && !scanning_q && queue_empty && offered_q == '0 && !scan_offer_q;
   assign search = scanning_q && (!scan_offer_q || retry_ready);
-  assign candidates = pending_q[scan_word_q*32 +: 32] & ({32{1'b1}} << scan_bit_q);
+  assign candidates = scan_bits & ({32{1'b1}} << scan_bit_q);
   assign found = search && candidates != '0;
   assign word_done = search && (!found || found_bit == 5'd31);
-  assign pass_end = word_done && scan_word_q == 5'd31;
+  assign pass_end = word_done && scan_select_q[31];
+
+  always_comb begin
+    scan_bits = '0;
+    for (int word = 0; word < 32; word++) begin
+      if (scan_select_q[word]) scan_bits = scan_bits | pending_q[word*32 +: 32];
+    end
+  end
 
   always_comb begin
     found_bit = '0;
@@ -173,6 +183,7 @@ module retry_queue
       scanning_q <= 1'b0;
       dirty_q <= 1'b0;
       scan_word_q <= '0;
+      scan_select_q <= 32'd1;
       scan_bit_q <= '0;
       scan_offer_q <= 1'b0;
     end else begin
@@ -182,10 +193,12 @@ module retry_queue
         scanning_q <= 1'b1;
         dirty_q <= 1'b0;
         scan_word_q <= '0;
+        scan_select_q <= 32'd1;
         scan_bit_q <= '0;
       end else if (search) begin
         if (word_done) begin
           scan_word_q <= scan_word_q + 5'd1;
+          scan_select_q <= {scan_select_q[30:0], scan_select_q[31]};
           scan_bit_q <= '0;
         end else begin
           scan_bit_q <= found_bit + 5'd1;
