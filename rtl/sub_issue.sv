@@ -383,9 +383,16 @@ module sub_issue
     end
     if (reissue_fire) begin
       sub_cid <= {reissue_entry[TE_GEN_LO +: 6] + 6'd1, reissue_tag};
-      sub_path <= select_path;
     end else if (new_fire) begin
       sub_cid <= new_head;
+    end
+  end
+
+  // sub_path is reset so that the port is never unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sub_path <= '0;
+    end else if (reissue_fire | new_fire) begin
       sub_path <= select_path;
     end
   end
