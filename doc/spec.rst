@@ -207,9 +207,12 @@ outstanding sub-commands, the lowest path ID winning a tie. The credit is spent
 and the outstanding count raised in the cycle of the choice. A sub-command
 stops being outstanding when its completion is accepted (not dropped).
 
-With usable paths but none eligible, the piece waits. With no usable path the
-piece is handed to the merger with the host pathing error, and so counts as an
-error completion of its parent. A parent therefore always completes.
+With usable paths large enough but none eligible, the piece waits. With no
+usable path large enough, the piece is handed to the merger with the host
+pathing error, and so counts as an error completion of its parent. A parent
+therefore always completes. A read or write over the size limit is handed back
+the same way, as one piece with the invalid field status (its table entry is
+marked whole and last, with a count of one).
 
 Each path has a credit count, 0 after a core reset. Every set bit of
 ``sub_credit`` adds one credit to its path. The transport engine gives its
@@ -268,7 +271,9 @@ when
 - the path in its SQ identifier differs from the entry's, or
 - the tag's reissue-pending bit is set.
 
-Hand-backs are never dropped. A completion that is not dropped updates its
+A completion whose path ID is ``PATHS`` or more is dropped too. Hand-backs
+are never dropped, and they retire nothing and make no counter event, since
+they are not outstanding on any path. A completion that is not dropped updates its
 parent's context: the merged count rises by one, the first error is kept, and
 the last piece records the parent's piece count. A completion whose SCT is 3h
 is a path failure instead: the merger marks its path down, queues the tag for
@@ -279,7 +284,8 @@ merge order is the one returned.
 The parent is complete when its piece count is known and equals its merged
 count. The merger then sets the slot's done bit, and its error bit if an error
 was kept. After a final completion the tag returns to its free list with the
-next generation.
+table entry's generation plus 1. Merge order is the arbitration order, so
+"first error" means the first in that order.
 
 Back-to-back completions to one parent must merge in successive cycles. The
 parent-context read, the compare with the parent still being written and the
@@ -307,6 +313,16 @@ vector offers each set bit for reissue. Overflow mode ends when a full pass of
 the scan finds the vector empty. A tag is therefore offered for reissue
 exactly once for each failure.
 
+Three more rules keep that true. A scan pass starts only when no offered tag
+is still waiting for its pending bit to clear, or that tag would be offered
+twice. A pass counts as clean only if it found nothing and no retry was
+recorded during it, or a retry recorded behind the scan pointer would be left
+behind. Outside overflow mode a new retry goes to the SRAM whenever the SRAM
+holds anything, so that retries leave in order, and overflow mode starts when
+a retry finds no room. The issue unit clears each offered tag's pending bit
+exactly once, no later than the reissued sub-SQE leaves, and never for a piece
+that it hands back before its first issue.
+
 The issue unit takes retries ahead of new pieces. A reissue reads the table
 entry and the parent descriptor, then picks an eligible path as above (the
 failed path is down and so not usable). It writes the entry back with the new
@@ -318,11 +334,15 @@ instead, and its pending bit is cleared. Missing credit only delays a reissue.
 Release
 -------
 
-Release returns parents in ring order. When the head slot's done bit is set,
+The release unit (module ``parent_release``, since ``release`` is a
+SystemVerilog keyword) returns parents in ring order. When the head slot's done bit is set,
 it sends the completion with the CID and queue ID from the release ring and,
 for a failed parent, the status read from the parent context. It clears the
-done and error bits and frees the slot. Release reads the parent context only
-for a failed parent, and yields that read port to the merger.
+done and error bits and frees the slot. The done and error vectors are flops
+in ``parent_release``. Release reads the parent context only for a failed
+parent, and yields that read port to the merger. A parent's slot is taken
+when the host handshake completes, so parents still in the ingress skid
+buffer count toward the ring's 512 entries.
 
 Fixed latencies
 ---------------
@@ -350,7 +370,8 @@ Fixed latencies
      - at most 7
    * - ``release_cycles``
      - largest number of cycles from a head parent's last sub-completion to its
-       completion, without contention
+       completion, without contention (no other completion or hand-back
+       arriving in the same cycles)
      - at most 8
 
 A cycle count is the difference of the two ``core_clk`` edges at which the
@@ -547,7 +568,7 @@ parameter (4 to 16) and ``PATH_BITS`` is ``$clog2(PATHS)``.
      - ``retry_queue``
      - FIFO, retry SRAM, pending vector and its scan
    * - Release
-     - ``release``
+     - ``parent_release``
      - in-order parent completions from the done and error bits
    * - Path state
      - ``path_state``
@@ -560,11 +581,23 @@ parameter (4 to 16) and ``PATH_BITS`` is ``$clog2(PATHS)``.
      - sensor enable and trim, code capture, threshold compare,
        ``temp_alarm``
 
-The issue pipeline is ingress register, path select, cut, tag and SQE
-formation, output register. Two single-cycle loops set the clock there: path
-select with its credit and outstanding-count update, and the cut with the next
-start offset. The merge pipeline is input register and arbitration, table
-read, parent-context read, compare and merge with write-back, then done.
+The issue pipeline is the ingress skid buffer, the cut (with the parent's
+preparation), a two-entry piece queue, and then path select, tag, table write
+and the output register in one stage. The cut comes before path select because
+the cut size does not depend on the path. A lone parent's first sub-command
+leaves 4 cycles after its handshake. Two single-cycle loops set the clock
+there: path select with its credit and outstanding-count update, and the cut
+with the next start offset (a 28-bit add, with the upper address bits
+incremented a cycle ahead).
+
+The merge pipeline takes 4 cycles. The port handshake is cycle 0. In cycle 1
+the input registers are loaded, with the round-robin grant decided a cycle
+ahead so that the readys and the table read come from flops. In cycle 2 the
+table data arrives, the drop checks run and the context read is issued,
+unless the slot equals the one being merged, whose value is then taken from
+the bypass. Cycle 3 reads, merges and writes back. Cycle 4 sets the done bit,
+and release sends the completion 2 cycles later. A reissue takes at least 7
+cycles from the retry queue to the sub-SQE.
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -628,3 +661,45 @@ returned in the cycle after the request.
    * - ``merge_init_done``, ``issue_init_done``
      - ``merger``, ``sub_issue`` to top
      - context sweep and free-list load finished after reset
+   * - ``parent_valid``, ``parent_ready``, ``parent_slot``, ``parent_desc``,
+       ``parent_nlb``
+     - ``sqe_ingress`` to ``splitter``
+     - the parent to cut
+   * - ``piece_valid``, ``piece_ready``, ``piece_entry``, ``piece_command``,
+       ``piece_nlb``, ``piece_class``, ``piece_invalid``
+     - ``splitter`` to ``sub_issue``
+     - a piece with its table entry, rewritten command and size class
+       (log2 of its bytes, 0 for a whole command)
+   * - ``select_request``, ``select_go``, ``select_class``, ``select_found``,
+       ``select_usable``, ``select_path``
+     - ``sub_issue`` and ``path_select``
+     - path choice for a piece or a reissue, and the spend
+   * - ``desc_write*``, ``desc_read``, ``desc_read_slot``,
+       ``desc_read_grant``, ``desc_read_data``
+     - ``sqe_ingress``, ``sub_issue`` to ``parent_desc``
+     - descriptor write at acceptance and reissue read; the write wins the
+       bank and the read waits for its grant
+   * - ``ring_write*``
+     - ``sqe_ingress`` to ``release_ring``
+     - release ring write; a write that meets the word being read is parked
+       and retried, and a read of a parked slot is answered from the parking
+       buffer
+   * - ``table_request``, ``table_read``, ``table_write``, ``table_tag``,
+       ``table_wdata``, ``table_rdata``
+     - ``sub_issue`` to ``sub_table``
+     - the issue side's table access; ``table_request`` is an early,
+       flop-based request for the table's clock gate
+   * - ``retry_push_valid``, ``retry_push_tag``
+     - ``merger`` to ``retry_queue``
+     - a path failure to record
+   * - ``pending_check_tag``, ``pending_check_hit``
+     - ``merger`` and ``retry_queue``
+     - same-cycle lookup of the pending bit for the drop check
+   * - ``done_valid``, ``done_slot``, ``done_error``
+     - ``merger`` to ``parent_release``
+     - a parent completed
+   * - ``context_read_request``, ``context_read_slot``,
+       ``context_read_grant``, ``context_read_status``
+     - ``parent_release`` and ``merger``
+     - release's context read for a failed parent; the merger's reads come
+       first, and the status arrives the cycle after the grant
