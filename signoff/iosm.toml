@@ -42,3 +42,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at floorplan and stitched after placement"
+
+# port drivers and loads, as the SDC sets them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = ["host_*", "core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["sub_*", "rdma_*", "tcp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["ahb_*", "fabric_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = ["temp_alarm", "scan_*", "ref_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.000]
+output_ns = [0.0, 5.000]

@@ -1,0 +1,63 @@
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = iosm
+export DESIGN_NICKNAME = iosm
+export VERILOG_FILES = rtl/iosm_pkg.sv $(filter-out rtl/iosm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/iosm_func.sdc
+export IOSM_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# The flow leaves scan_en and scan_mode free so that repair sees the shift
+# paths and the clock gates stay timed. Sign-off holds them per mode.
+export IOSM_SCAN_FREE = 1
+
+# libraries
+# Flops and clock buffers take the first flavour.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+# macros
+IOSM_RAMS = fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach ram,$(IOSM_RAMS),$(PLATFORM_DIR)/lef/$(ram).lef) \
+                         macros/thermal_sensor.lef
+IOSM_RAM_LIBS = $(foreach ram,$(IOSM_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export ADDITIONAL_LIBS = $(IOSM_RAM_LIBS) macros/thermal_sensor_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IOSM_RAM_LIBS) macros/thermal_sensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IOSM_RAM_LIBS) macros/thermal_sensor_ff.lib
+export GDS_ALLOW_EMPTY = fake.* thermal_sensor
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = flow/synth.tcl
+# An empty adder map leaves the adders to ABC, which maps them faster than
+# the platform's full and half adder cells. -noabc drops the quick ABC pass
+# inside synth, so the speed script maps the design once.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export IOSM_CLOCK_GATE = ICGx1_ASAP7_75t_L
+export IOSM_CLOCK_GATE_MIN_BITS = 8
+
+# floorplan, sized in the Floorplan document (Core size)
+export DIE_AREA = 0 0 148.068 235.71
+export CORE_AREA = 1.08 1.08 146.988 234.63
+export MACRO_PLACEMENT_TCL = flow/hooks/macro_place.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/hooks/post_pdn.tcl
+export LAYER_PARASITICS_FILE = flow/hooks/rc.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/hooks/post_cts.tcl
+# Hold inside a block reads a few ps worse in flat timing of the top.
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export SKIP_REPORT_METRICS = 1
