@@ -32,5 +32,6 @@ cases:
 model:
 	$(MAKE) -C model/murphi
 
-# landing checks
-ci: function ci-flow early xprop
+# landing checks, all run, with a count at the end
+ci:
+	scripts/ci.sh

@@ -331,6 +331,15 @@ sub-SQE. A tag that has been reissued three times, or that finds no usable path
 large enough for it, is handed back to the merger with the host pathing error
 instead, and its pending bit is cleared. Missing credit only delays a reissue.
 
+Before a retried tag is handed back, the issue unit writes its table entry
+once more with the generation raised by one, and only then sends the
+hand-back; the merger frees the tag with the generation after that. Without
+this write a late response from the failed path, arriving after the pending
+bit clears and before the tag is reused, would pass all three drop checks
+(the Murphi message model found this case, see ``model/murphi/README.rst``).
+A late response stays harmless only while its tag has moved fewer than 64
+generations, which is why the engine rule above is needed as well.
+
 Release
 -------
 
@@ -539,7 +548,9 @@ Units
 -----
 
 All units below run on ``core_clk`` unless marked. ``PATHS`` is the sizing
-parameter (4 to 16) and ``PATH_BITS`` is ``$clog2(PATHS)``.
+parameter (4 to 16) and ``PATH_BITS`` is ``$clog2(PATHS)``. The block is built
+with ``PATHS`` = 10, the count whose first synthesis came nearest 50,000 cells
+(49,962 cells, against 41,979 at the planned 8; see ``runs/paths_choice.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +606,8 @@ the input registers are loaded, with the round-robin grant decided a cycle
 ahead so that the readys and the table read come from flops. In cycle 2 the
 table data arrives, the drop checks run and the context read is issued,
 unless the slot equals the one being merged, whose value is then taken from
-the bypass. Cycle 3 reads, merges and writes back. Cycle 4 sets the done bit,
+the bypass. The bypass is one stage deep, compares the slot only and forwards
+the whole context entry, and the lap check is applied after it. Cycle 3 reads, merges and writes back. Cycle 4 sets the done bit,
 and release sends the completion 2 cycles later. A reissue takes at least 7
 cycles from the retry queue to the sub-SQE.
 

@@ -58,6 +58,10 @@ RUN_REF_SWEEP = 10
 RUN_LATENCY = 11
 RUN_MEASURE = 12
 RUN_FABRIC_CAUGHT = 13
+RUN_CORE_UNCONFIGURED = 14
+RUN_FABRIC_STARTUP = 15
+RUN_RING_PARK = 16
+RUN_SENSOR_ORDER = 17
 
 ALL = (1 << m.PATHS) - 1
 BOGUS_STATUS = 0x0006
@@ -368,7 +372,8 @@ class Scenario:
                 self.queue.extend([a] * total)
                 target = self.issued + total
                 self.run_until(lambda: self.issued >= target)
-            elif code == OP_RUN and a in (RUN_CORE_RESET, RUN_ALL_RESETS, RUN_CORE_SWEEP):
+            elif code == OP_RUN and a in (RUN_CORE_RESET, RUN_ALL_RESETS, RUN_CORE_SWEEP,
+                                          RUN_CORE_UNCONFIGURED):
                 self.run_until(self.drained)
                 model.reset_core()
                 self.engine.jobs = []
@@ -585,7 +590,7 @@ def failover():
     case.configure(stripe_shift=stripe, lba_shift=lba)
     case.op(OP_HOST, 80, 10)
     filler = case.parent(m.OPC_READ, 1, slba=3, behaviour=[Behaviour(delay=5)])
-    parent = behaviours_for(case, case.parent(m.OPC_READ, 128, slba=0), stripe, lba,
+    parent = behaviours_for(case, case.parent(m.OPC_READ, 16 * m.PATHS, slba=0), stripe, lba,
                             p3=Behaviour(fails=1, dup_pending=True, dup_late=True, delay=4))
     case.op(OP_CREDIT_HOLD, b=ALL)
     case.op(OP_SOAK, filler)
@@ -595,7 +600,7 @@ def failover():
     case.op(OP_MARK)
     case.op(OP_HOLD, b=ALL)
     case.submit(parent)
-    case.op(OP_WAIT_ISSUED, 8)
+    case.op(OP_WAIT_ISSUED, m.PATHS)
     case.op(OP_UNHOLD, b=ALL)
     case.op(OP_WAIT_FAILURES, 1)
     case.op(OP_EXPECT_QUIET, 120)
@@ -679,12 +684,12 @@ def failover():
     case.op(OP_DRAIN)
     for path in range(m.PATHS):
         case.op(OP_CREDIT_GIVE, path, 1)
-    starved = behaviours_for(case, case.parent(m.OPC_READ, 128, slba=0), stripe, lba,
+    starved = behaviours_for(case, case.parent(m.OPC_READ, 16 * m.PATHS, slba=0), stripe, lba,
                              p5=Behaviour(fails=1, delay=3))
     case.op(OP_MARK)
     case.op(OP_HOLD, b=ALL)
     case.submit(starved)
-    case.op(OP_WAIT_ISSUED, 8)
+    case.op(OP_WAIT_ISSUED, m.PATHS)
     case.op(OP_UNHOLD, b=ALL)
     case.op(OP_WAIT_FAILURES, 1)
     case.op(OP_EXPECT_QUIET, 150)
@@ -765,6 +770,22 @@ def overflow():
     case.op(OP_UNHOLD, b=ALL)
     case.op(OP_DRAIN)
     case.op(OP_COUNTERS)
+
+    case.begin("every tag in use, completions far out of order")
+    case.configure(stripe_shift=12, lba_shift=12)
+    case.op(OP_HOST, 100, 0)
+    case.op(OP_DELAY, 1, 250)
+    first = len(case.templates)
+    for _ in range(16):
+        case.parent(case.random.choice([m.OPC_READ, m.OPC_WRITE]), 8,
+                    slba=case.random.randrange(1 << 30) * 8)
+    case.op(OP_HOLD, b=ALL)
+    case.submit(first, 16, 64)
+    case.op(OP_WAIT_ISSUED, 1024)
+    case.op(OP_EXPECT_QUIET, 100)
+    case.op(OP_UNHOLD, b=ALL)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
     return case
 
 
@@ -829,10 +850,10 @@ def errors():
     case.begin("cut sizes, LBA sizes, clamps and 32-bit carries")
     geometries = [
         (12, 12, None, 0x0C0C),
-        (20, 9, [20, 19, 18, 20, 20, 17, 20, 20], 0x0914),
+        (20, 9, [20, 19, 18, 20, 20, 17, 20, 20, 19, 20], 0x0914),
         (15, 10, None, 0x0A0F),
-        (18, 11, [16, 20, 20, 20, 20, 20, 20, 20], 0x0B12),
-        (12, 9, [31, 0, 20, 20, 20, 20, 20, 20], 0x0005),
+        (18, 11, [16, 20, 20, 20, 20, 20, 20, 20, 20, 20], 0x0B12),
+        (12, 9, [31, 0, 20, 20, 20, 20, 20, 20, 20, 20], 0x0005),
         (20, 12, None, 0x0F1F),
     ]
     for stripe_shift, lba_shift, mdts, word in geometries:
@@ -863,6 +884,32 @@ def errors():
             indexes.append(index)
         case.submit(indexes[0], len(indexes))
         case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+
+    # Each failed parent completes before the good one ahead of it, so its
+    # error bit waits in release. Over three laps of a pattern of three,
+    # every slot holds each role once.
+    case.begin("failed parents at every ring slot")
+    case.configure(stripe_shift=12, lba_shift=12)
+    case.op(OP_HOST, 100, 0)
+    case.op(OP_DELAY, 2, 4)
+    pattern = case.parent(m.OPC_READ, 1, behaviour=[Behaviour(delay=40)])
+    for _ in range(2):
+        case.parent(rnd.choice([m.OPC_READ, m.OPC_WRITE]), 1,
+                    behaviour=[Behaviour(status=rnd.choice(ERROR_STATUSES))])
+    case.submit(pattern, 3, 512)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+
+    case.begin("ring write meeting the read of a failed parent")
+    case.op(OP_DELAY, 4, 24)
+    ring = case.parent(m.OPC_READ, 1, behaviour=[Behaviour(status=0x0281)])
+    case.parent(m.OPC_WRITE, 8, slba=rnd.randrange(1 << 30) * 8)
+    case.parent(m.OPC_READ, 1)
+    case.parent(m.OPC_WRITE, 1)
+    case.submit(ring, 4)
+    case.op(OP_DRAIN)
+    case.op(OP_RUN, RUN_RING_PARK, ring)
     case.op(OP_COUNTERS)
     return case
 
@@ -976,12 +1023,12 @@ def config():
     total = sum(case.templates[index].pending_count for index in indexes)
     case.submit(indexes[0], len(indexes))
     case.op(OP_WAIT_ISSUED, total // 8)
-    case.write(m.REG_PATH_ENABLE, 0xF0, settle=False)
+    case.write(m.REG_PATH_ENABLE, 0x3F0, settle=False)
     case.op(OP_WAIT_ISSUED, total * 3 // 8)
     case.write(m.REG_PATH_MDTS + 8, 18, settle=False)
     case.write(m.REG_PATH_ENABLE, 0x0F, settle=False)
     case.op(OP_WAIT_ISSUED, total * 5 // 8)
-    case.write(m.REG_PATH_ENABLE, 0x5A, settle=False)
+    case.write(m.REG_PATH_ENABLE, 0x25A, settle=False)
     case.write(m.REG_PATH_MDTS + 12, 16, settle=False)
     case.op(OP_WAIT_ISSUED, total * 6 // 8)
     case.write(m.REG_PATH_ENABLE, ALL, settle=False)
@@ -991,15 +1038,39 @@ def config():
     case.begin("cut size change between parents")
     case.write(m.REG_PATH_MDTS + 20, 13)
     case.op(OP_WAIT, 40)
-    mdts = [20, 20, 18, 16, 20, 13, 20, 20]
+    mdts = [20, 20, 18, 16, 20, 13, 20, 20, 20, 20]
     indexes = group(case, 8, 40, stripe, lba, 0, 0.0, mdts=mdts)
     case.submit(indexes[0], len(indexes))
     case.op(OP_DRAIN)
     case.write(m.REG_PATH_MDTS + 20, 20)
     case.op(OP_WAIT, 40)
 
+    case.begin("smallest maximum transfer on each path in turn")
+    case.write(m.REG_GEOMETRY, 20 | 12 << 8, settle=False)
+    case.op(OP_HOST, 100, 0)
+    for smallest in (13, 14, 16):
+        cut = 1 << (smallest - 12)
+        for path in range(m.PATHS):
+            disabled = (path + m.PATHS // 2) % m.PATHS
+            mdts = [smallest + 1 + (other - path) % (20 - smallest) for other in range(m.PATHS)]
+            mdts[path] = smallest
+            mdts[disabled] = 12
+            for other in range(m.PATHS):
+                case.write(m.REG_PATH_MDTS + 4 * other, mdts[other], settle=False)
+            case.write(m.REG_PATH_ENABLE, ALL & ~(1 << disabled))
+            across = case.parent(rnd.choice([m.OPC_READ, m.OPC_WRITE]), 2,
+                                 slba=(2 * rnd.randrange(1 << 20) + 1) * cut - 1)
+            case.parent(rnd.choice([m.OPC_READ, m.OPC_WRITE]), 2,
+                        slba=(2 * rnd.randrange(1 << 20) + 1) * (cut // 2) - 1)
+            case.submit(across, 2)
+            case.op(OP_DRAIN)
+    case.configure(stripe_shift=stripe, lba_shift=lba)
+
     case.begin("thermal sensor")
     case.op(OP_RUN, RUN_SENSOR)
+
+    case.begin("threshold raised and sensor enabled back to back")
+    case.op(OP_RUN, RUN_SENSOR_ORDER)
     return case
 
 
@@ -1027,6 +1098,13 @@ def reset_core():
     case.begin("core reset in each cycle of a core register read")
     case.op(OP_RUN, RUN_CORE_SWEEP)
     case.submit(indexes[20], 10)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+
+    case.begin("core restart with the register file held in reset")
+    case.op(OP_RUN, RUN_CORE_UNCONFIGURED)
+    case.configure(stripe_shift=stripe, lba_shift=lba)
+    case.submit(indexes[0], 20)
     case.op(OP_DRAIN)
     case.op(OP_COUNTERS)
     return case
@@ -1063,6 +1141,12 @@ def reset_fabric_ref():
     case.op(OP_RUN, RUN_FABRIC_CAUGHT)
     case.configure(stripe_shift=stripe, lba_shift=lba)
     case.op(OP_WAIT, 40)
+    case.submit(indexes[10], 10)
+    case.op(OP_DRAIN)
+
+    case.begin("write offered in each cycle of the fabric startup")
+    case.op(OP_RUN, RUN_FABRIC_STARTUP)
+    case.configure(stripe_shift=stripe, lba_shift=lba)
     case.submit(indexes[10], 10)
     case.op(OP_DRAIN)
 

@@ -2,7 +2,7 @@
 
 import random
 
-PATHS = 8
+PATHS = 10
 TAGS = 1024
 SLOTS = 512
 GEN_MASK = 0x3F

@@ -8,7 +8,7 @@
 module iosm
   import iosm_pkg::*;
 #(
-  parameter int PATHS = 8,
+  parameter int PATHS = 10,
   parameter int PATH_BITS = $clog2(PATHS)
 ) (
   input  logic                 core_clk,

@@ -69,7 +69,7 @@ module sub_issue
   output logic                 issue_init_done
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     READ,
     ENTRY,
@@ -77,6 +77,7 @@ module sub_issue
     FORM,
     SUM,
     PICK,
+    RETIRE,
     GIVEUP
   } reissue_state_t;
 
@@ -146,6 +147,8 @@ module sub_issue
   logic       reissue_picking;
   logic       reissue_fire;
   logic       reissue_gives_up;
+  logic       reissue_retiring;
+  logic       retire_fire;
   logic       new_go;
   logic       new_fire;
   logic       new_handback;
@@ -158,10 +161,16 @@ module sub_issue
   assign reissue_fire = reissue_picking & reissue_bank_free & select_found;
   assign reissue_gives_up = ((state == DESC) & (reissue_count == 2'd3)) | (reissue_picking & ~select_usable);
 
-  assign new_go = piece_valid & ~piece_invalid & tag_ok & ~reissue_reading & ~reissue_picking;
+  // A tag that is given up gets a new generation in its table entry before the
+  // hand-back, so a late response from the failed path can never match it.
+  assign reissue_retiring = state == RETIRE;
+  assign retire_fire = reissue_retiring & reissue_bank_free & ~giveup_valid;
+
+  assign new_go = piece_valid & ~piece_invalid & tag_ok & ~reissue_reading & ~reissue_picking
+                & ~reissue_retiring;
   assign new_fire = new_go & select_found;
   assign new_handback = piece_valid & (piece_invalid | ~select_usable) & tag_ok & ~reissue_reading
-                      & ~reissue_picking & ~reissue_gives_up & ~giveup_valid;
+                      & ~reissue_picking & ~reissue_retiring & ~giveup_valid;
 
   assign piece_ready = new_fire | new_handback;
   assign pop = new_fire | new_handback;
@@ -172,11 +181,11 @@ module sub_issue
 
   // table access
   // table_request is an early, flop-based superset of read and write for the table's clock gate.
-  assign table_request = piece_valid | (state == READ) | reissue_picking;
+  assign table_request = piece_valid | (state == READ) | reissue_picking | reissue_retiring;
 
   always_comb begin
     table_read = reissue_reading;
-    table_write = new_fire | new_handback | reissue_fire;
+    table_write = new_fire | new_handback | reissue_fire | retire_fire;
     table_tag = new_head[9:0];
     table_wdata = piece_entry;
     table_wdata[TE_GEN_LO +: 6] = new_head[15:10];
@@ -187,6 +196,11 @@ module sub_issue
       table_wdata[TE_GEN_LO +: 6] = reissue_entry[TE_GEN_LO +: 6] + 6'd1;
       table_wdata[TE_PATH_LO +: 4] = 4'(select_path);
       table_wdata[TE_REISSUE_LO +: 2] = reissue_count + 2'd1;
+    end
+    if (reissue_retiring) begin
+      table_tag = reissue_tag;
+      table_wdata = reissue_entry;
+      table_wdata[TE_GEN_LO +: 6] = reissue_entry[TE_GEN_LO +: 6] + 6'd1;
     end
   end
 
@@ -211,9 +225,7 @@ module sub_issue
         end
         DESC: begin
           if (reissue_gives_up) begin
-            if (~giveup_valid) begin
-              state <= GIVEUP;
-            end
+            state <= RETIRE;
           end else if (desc_read_grant) begin
             state <= FORM;
           end
@@ -226,11 +238,14 @@ module sub_issue
         end
         PICK: begin
           if (reissue_gives_up) begin
-            if (~giveup_valid) begin
-              state <= GIVEUP;
-            end
+            state <= RETIRE;
           end else if (reissue_fire) begin
             state <= IDLE;
+          end
+        end
+        RETIRE: begin
+          if (retire_fire) begin
+            state <= GIVEUP;
           end
         end
         GIVEUP: begin
@@ -332,7 +347,7 @@ module sub_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       giveup_valid <= 1'b0;
-    end else if (reissue_gives_up & ~giveup_valid) begin
+    end else if (retire_fire) begin
       giveup_valid <= 1'b1;
     end else if (new_handback) begin
       giveup_valid <= 1'b1;
@@ -342,7 +357,7 @@ module sub_issue
   end
 
   always_ff @(posedge clk) begin
-    if (reissue_gives_up & ~giveup_valid) begin
+    if (retire_fire) begin
       giveup_tag <= reissue_tag;
       giveup_status <= STATUS_PATHING;
     end else if (new_handback) begin

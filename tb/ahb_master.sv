@@ -1,4 +1,4 @@
-// AHB-Lite master for the testbench, one slave on the bus
+// AHB-Lite master of the testbench, driven by the bus HREADY and HRESP
 `timescale 1ns / 1ps
 
 module ahb_master (
@@ -13,7 +13,7 @@ module ahb_master (
   output logic        hmastlock,
   output logic [31:0] hwdata,
   input  logic [31:0] hrdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic        hresp
 );
 
@@ -64,16 +64,16 @@ module ahb_master (
         protocol_error($sformatf("address phase of 0x%03h never taken", address));
         break;
       end
-    end while (!hreadyout);
+    end while (!hready);
   endtask
 
-  // data phase: returns the response sampled when hreadyout is high
+  // data phase: returns the response sampled when hready is high
   task automatic data_phase(output logic [31:0] rdata, output bit error, output int waits);
     bit first_error_cycle = 0;
     waits = 0;
     forever begin
       @(posedge clk);
-      if (hreadyout) begin
+      if (hready) begin
         break;
       end
       if (first_error_cycle) begin
@@ -170,7 +170,7 @@ module ahb_master (
         #0.1;
         htrans = SEQ;
         @(posedge clk);
-        if (!hreadyout || hresp) begin
+        if (!hready || hresp) begin
           protocol_error("BUSY cycle not answered with a zero-wait OKAY");
         end
       end
@@ -193,7 +193,7 @@ module ahb_master (
         protocol_error("burst beat never ends");
         break;
       end
-    end while (!hreadyout);
+    end while (!hready);
   endtask
 
   // a transfer that does not select the slave
@@ -207,7 +207,7 @@ module ahb_master (
     htrans = IDLE;
     hwdata = data;
     @(posedge clk);
-    if (!hreadyout || hresp) begin
+    if (!hready || hresp) begin
       protocol_error("unselected transfer not answered with OKAY");
     end
     busy_bus = 0;

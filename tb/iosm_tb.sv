@@ -3,7 +3,7 @@
 
 module iosm_tb;
 
-  localparam int PATHS = 8;
+  localparam int PATHS = 10;
   localparam int PATH_BITS = $clog2(PATHS);
   localparam logic [PATHS-1:0] ALL_PATHS = '1;
 
@@ -58,6 +58,10 @@ module iosm_tb;
   localparam int RUN_LATENCY = 11;
   localparam int RUN_MEASURE = 12;
   localparam int RUN_FABRIC_CAUGHT = 13;
+  localparam int RUN_CORE_UNCONFIGURED = 14;
+  localparam int RUN_FABRIC_STARTUP = 15;
+  localparam int RUN_RING_PARK = 16;
+  localparam int RUN_SENSOR_ORDER = 17;
 
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -178,6 +182,8 @@ module iosm_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  logic ahb_hready;
+  logic bus_hresp;
   logic temp_alarm;
   logic [7:0] scan_out;
 
@@ -214,7 +220,7 @@ module iosm_tb;
     .ahb_hprot(ahb_hprot),
     .ahb_hmastlock(ahb_hmastlock),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
@@ -237,9 +243,23 @@ module iosm_tb;
     .hmastlock(ahb_hmastlock),
     .hwdata(ahb_hwdata),
     .hrdata(ahb_hrdata),
-    .hreadyout(ahb_hreadyout),
-    .hresp(ahb_hresp)
+    .hready(ahb_hready),
+    .hresp(bus_hresp)
   );
+
+  // The bus takes HREADY and HRESP from the block only while a transfer to
+  // it is in its data phase. Otherwise another slave (or none) drives them,
+  // so an address phase can reach the block while its own hreadyout is low.
+  logic block_data_phase = 1'b0;
+
+  assign ahb_hready = block_data_phase ? ahb_hreadyout : 1'b1;
+  assign bus_hresp = block_data_phase & ahb_hresp;
+
+  always @(posedge fabric_clk) begin
+    if (ahb_hready) begin
+      block_data_phase <= ahb_hsel;
+    end
+  end
 
   // Failure reporting
 
@@ -369,6 +389,14 @@ module iosm_tb;
   int bogus_waiting [longint];
   longint bogus_done [longint];
 
+  // In scheduled mode a completion is returned only from the cycle given for
+  // its piece, and the engine takes the first one due on each stream.
+  bit engine_scheduled = 0;
+  longint scheduled_at [longint];
+
+  // parents accepted since the core reset, so the next one takes this slot
+  int accepted_since_reset = 0;
+
   // counts for waits and figures
   int issued_total = 0;
   int merged_total = 0;
@@ -460,6 +488,7 @@ module iosm_tb;
     int index = offered_serial % INSTANCES;
     inst_state[index] = PARENT_ACCEPTED;
     inst_accept[index] = cycle;
+    accepted_since_reset++;
     if (relax_open || cycle <= relax_until) begin
       inst_relaxed[index] = 1;
     end
@@ -477,7 +506,7 @@ module iosm_tb;
     logic [127:0] expected;
     logic [14:0] status;
     bit pathing;
-    bit unissued = 0;
+    bit unissued;
     cqes_total++;
     if (expect_queue.size() == 0) begin
       fail($sformatf("parent CQE %h with no parent outstanding", data));
@@ -499,6 +528,7 @@ module iosm_tb;
       end
     end
     pathing = status == STATUS_PATHING;
+    unissued = template_count(template_index) == 0;
     for (int k = 0; k < template_count(template_index); k++) begin
       longint key = piece_key(serial, k);
       piece_t piece;
@@ -739,6 +769,9 @@ module iosm_tb;
     longint key = piece_key(job.serial, job.piece);
     int index = job.serial % INSTANCES;
     logic [255:0] record;
+    if (engine_scheduled) begin
+      return scheduled_at.exists(key) && cycle >= scheduled_at[key];
+    end
     if (cycle < job.ready || hold_mask[job.path_field]) begin
       return 0;
     end
@@ -763,7 +796,10 @@ module iosm_tb;
     int choice;
     job_t job;
     logic [14:0] status;
-    if (current_valid[stream] || $urandom_range(0, 99) < engine_gap_percent) begin
+    if (current_valid[stream]) begin
+      return;
+    end
+    if (!engine_scheduled && $urandom_range(0, 99) < engine_gap_percent) begin
       return;
     end
     for (int i = 0; i < jobs[stream].size() && candidates.size() < 8; i++) begin
@@ -774,7 +810,7 @@ module iosm_tb;
     if (candidates.size() == 0) begin
       return;
     end
-    choice = candidates[$urandom_range(0, candidates.size() - 1)];
+    choice = engine_scheduled ? candidates[0] : candidates[$urandom_range(0, candidates.size() - 1)];
     job = jobs[stream][choice];
     jobs[stream].delete(choice);
     if (job.bogus) begin
@@ -893,6 +929,7 @@ module iosm_tb;
       end
     end
     expect_queue.delete();
+    accepted_since_reset = 0;
     pieces.delete();
     bogus_waiting.delete();
     bogus_done.delete();
@@ -1017,6 +1054,58 @@ module iosm_tb;
       end
     end else begin
       fabric_reset_edges = 0;
+    end
+  end
+
+  // Startup of the register file after a fabric reset: hreadyout low, then
+  // one cycle of hresp alone and one of hresp with hreadyout. An address
+  // phase taken before that second cycle must end in ERROR.
+  bit startup_watch = 0;
+  int startup_step = 0;
+  int startup_waited = 0;
+  bit startup_taken = 0;
+  bit startup_taken_low = 0;
+
+  always @(posedge fabric_clk) begin
+    if (startup_watch && fabric_rst_n) begin
+      if (ahb_hsel && ahb_hready && ahb_htrans[1] && !startup_taken) begin
+        startup_taken = 1;
+        startup_taken_low = !ahb_hreadyout;
+      end
+      case (startup_step)
+        0: begin
+          if (ahb_hresp && !ahb_hreadyout) begin
+            startup_step = 1;
+          end else if (ahb_hresp || ahb_hreadyout) begin
+            fail($sformatf("fabric startup: hreadyout %b hresp %b before the first ERROR cycle",
+                           ahb_hreadyout, ahb_hresp));
+            startup_step = 2;
+          end else if (++startup_waited > 8) begin
+            fail("fabric startup: no ERROR cycle within 8 cycles of the reset release");
+            startup_step = 2;
+          end
+        end
+        1: begin
+          if (ahb_hresp && ahb_hreadyout) begin
+            startup_step = 2;
+          end else if (!ahb_hresp) begin
+            fail($sformatf("fabric startup: hreadyout %b hresp %b after the first ERROR cycle",
+                           ahb_hreadyout, ahb_hresp));
+            startup_step = 2;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // temp_alarm must stay low while this is set
+  bit alarm_forbidden = 0;
+
+  always @(posedge ref_clk) begin
+    if (alarm_forbidden && temp_alarm) begin
+      fail("temp_alarm set with the sensor enabled below its threshold");
+      alarm_forbidden = 0;
     end
   end
 
@@ -1341,6 +1430,10 @@ module iosm_tb;
       RUN_LATENCY: latency_run(argument != 0);
       RUN_MEASURE: measure_run(int'(argument));
       RUN_FABRIC_CAUGHT: fabric_caught();
+      RUN_CORE_UNCONFIGURED: core_unconfigured();
+      RUN_FABRIC_STARTUP: fabric_startup();
+      RUN_RING_PARK: ring_park(int'(argument));
+      RUN_SENSOR_ORDER: sensor_order();
       default: fail($sformatf("unknown procedure %0d", number));
     endcase
   endtask
@@ -1759,6 +1852,137 @@ module iosm_tb;
     config_reset();
     wait_alarm(0, 40, "a fabric reset");
     reg_check(REG_TSENSE_CTRL, 32'h0, 32'h3F01);
+  endtask
+
+  // Core restart with the register file held in reset: without a fresh
+  // configuration word the core ports stay closed after initialization.
+  task automatic core_unconfigured();
+    @(posedge fabric_clk);
+    #0.4;
+    fabric_rst_n = 1'b0;
+    relax_parents();
+    fabric_cycles(4);
+    pulse_core_reset(4);
+    for (int i = 0; i < 4 * INIT_CYCLES; i++) begin
+      @(posedge core_clk);
+      if (host_sqe_ready || host_cqe_valid || sub_valid || rdma_cqe_ready || tcp_cqe_ready) begin
+        fail($sformatf("core port open %0d cycles after a core reset with no configuration: sqe_ready %b cqe_valid %b sub_valid %b rdma_ready %b tcp_ready %b",
+                       i, host_sqe_ready, host_cqe_valid, sub_valid, rdma_cqe_ready,
+                       tcp_cqe_ready));
+        break;
+      end
+    end
+    @(posedge fabric_clk);
+    #0.6;
+    fabric_rst_n = 1'b1;
+    config_reset();
+    wait_core_ready();
+    reg_check(REG_PATH_ENABLE, 32'h0, 32'(ALL_PATHS));
+    reg_check(REG_PATH_UP, 32'(ALL_PATHS), 32'(ALL_PATHS));
+  endtask
+
+  // A write offered in each fabric cycle after a fabric reset, while the
+  // bus HREADY is high. Its outcome follows from the cycle that takes it.
+  task automatic fabric_startup();
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [31:0] data;
+      logic [31:0] value = 32'h100 + 32'(offset);
+      bit error;
+      int waits;
+      startup_step = 0;
+      startup_waited = 0;
+      startup_taken = 0;
+      pulse_fabric_reset(4);
+      startup_watch = 1;
+      fabric_cycles(offset);
+      ahb.transfer(1'b1, REG_TSENSE_THRESHOLD, 3'd2, value, data, error, waits);
+      fabric_cycles(4);
+      startup_watch = 0;
+      if (startup_step != 2) begin
+        fail($sformatf("fabric startup sequence incomplete (step %0d)", startup_step));
+      end
+      if (error != startup_taken_low) begin
+        fail($sformatf("write offered %0d cycles after the fabric reset ended %s, expected %s",
+                       offset, error ? "in ERROR" : "OKAY",
+                       startup_taken_low ? "ERROR" : "OKAY"));
+      end
+      reg_check(REG_TSENSE_THRESHOLD, error ? 32'h3FF : value, 32'h3FF);
+    end
+  endtask
+
+  // A ring write meeting the read of a failed parent's slot, with the
+  // parent's context read refused and then granted. The failed parent takes
+  // a slot with bit 7 set and bits 1:0 clear, its partner the next slot, and
+  // the late parent the slot two on, in the same ring word. The partner's
+  // pieces complete every other cycle to keep the context port busy, and the
+  // late parent is offered at each offset from the failed completion.
+  task automatic ring_park(int first);
+    int failed = first;
+    int partner = first + 1;
+    int late = first + 2;
+    int filler = first + 3;
+    int partner_pieces = template_count(partner);
+    for (int trial = 0; trial < 32; trial++) begin
+      int offset = trial / 2;
+      int phase = trial % 2;
+      int serial;
+      int waited = 0;
+      int issued_before;
+      longint start;
+      int slot = accepted_since_reset % 512;
+      while (slot % 4 != 0 || slot % 256 < 128) begin
+        submit_queue.push_back(filler);
+        slot = (slot + 1) % 512;
+      end
+      wait_drained(8000);
+
+      engine_scheduled = 1;
+      serial = serial_next;
+      issued_before = issued_total;
+      submit_queue.push_back(failed);
+      submit_queue.push_back(partner);
+      while (issued_total - issued_before < 1 + partner_pieces) begin
+        @(posedge core_clk);
+        if (++waited > 2000) begin
+          fail("ring test: parents not issued");
+          finish();
+        end
+      end
+      start = cycle + 2;
+      scheduled_at[piece_key(serial, 0)] = start;
+      for (int k = 0; k < partner_pieces; k++) begin
+        scheduled_at[piece_key(serial + 1, k)] = start + 1 + phase + 2 * k;
+      end
+      core_cycles(2 + offset);
+      submit_queue.push_back(late);
+      core_cycles(2 * partner_pieces + 24);
+      engine_scheduled = 0;
+      scheduled_at.delete();
+      wait_drained(8000);
+    end
+  endtask
+
+  // Threshold raised and sensor enabled in back-to-back writes. The two go
+  // out in one word or the threshold first, so the sensor never runs against
+  // the old threshold.
+  task automatic sensor_order();
+    int settle = sensor_period + 16;
+    for (int round = 0; round < 8; round++) begin
+      reg_write(REG_TSENSE_CTRL, 32'h0);
+      reg_write(REG_TSENSE_THRESHOLD, 32'h1);
+      wait_alarm(0, 24, "sensor disable");
+      ref_cycles(12);
+      alarm_forbidden = 1;
+      fabric_cycles(round);
+      reg_write(REG_TSENSE_THRESHOLD, 32'h3FF);
+      reg_write(REG_TSENSE_CTRL, 32'h1);
+      ref_cycles(settle);
+      alarm_forbidden = 0;
+      reg_write(REG_TSENSE_THRESHOLD, 32'(sensor_reading));
+      wait_alarm(1, settle + 24, "threshold lowered to the code");
+    end
+    reg_write(REG_TSENSE_CTRL, 32'h0);
+    wait_alarm(0, 24, "sensor disable");
   endtask
 
   // Start and finish

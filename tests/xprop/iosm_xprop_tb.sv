@@ -3,7 +3,7 @@
 
 module iosm_xprop_tb;
 
-  localparam int PATHS = 8;
+  localparam int PATHS = 10;
   localparam int PATH_BITS = $clog2(PATHS);
 
   logic core_clk = 1'b0;
@@ -175,7 +175,7 @@ module iosm_xprop_tb;
 
     // configuration, a little traffic, then a quiet stretch
     repeat (300) @(posedge core_clk);
-    ahb(1'b1, 12'h00C, 32'hFF);
+    ahb(1'b1, 12'h00C, 32'h3FF);
     ahb(1'b1, 12'h020, 32'h1);
     ahb(1'b0, 12'h200, 32'h0);
     @(posedge core_clk);

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Landing checks, one after the other, with a count at the end
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAIL"
+  fi
+}
+
+step function make --no-print-directory function
+step flow make --no-print-directory -f flow/flow.mk ci-flow
+step early make --no-print-directory early
+step xprop make --no-print-directory xprop
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
