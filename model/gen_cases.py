@@ -639,6 +639,17 @@ def failover():
     case.op(OP_COUNTERS)
     case.write(m.REG_PATH_UP, ALL)
 
+    # every tag is taken once more, the two given up included
+    case.op(OP_HOLD, b=ALL)
+    pool = len(case.templates)
+    for _ in range(16):
+        case.parent(m.OPC_READ, 128, slba=case.random.randrange(1 << 30) * 128)
+    case.submit(pool, 16, 8)
+    case.op(OP_WAIT_ISSUED, 1024)
+    case.op(OP_UNHOLD, b=ALL)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+
     case.begin("all paths down")
     case.write(m.REG_PATH_ENABLE, 0x03)
     doomed = behaviours_for(case, case.parent(m.OPC_READ, 64, slba=0), stripe, lba,
@@ -904,10 +915,9 @@ def errors():
     case.begin("ring write meeting the read of a failed parent")
     case.op(OP_DELAY, 4, 24)
     ring = case.parent(m.OPC_READ, 1, behaviour=[Behaviour(status=0x0281)])
-    case.parent(m.OPC_WRITE, 8, slba=rnd.randrange(1 << 30) * 8)
     case.parent(m.OPC_READ, 1)
     case.parent(m.OPC_WRITE, 1)
-    case.submit(ring, 4)
+    case.submit(ring, 3)
     case.op(OP_DRAIN)
     case.op(OP_RUN, RUN_RING_PARK, ring)
     case.op(OP_COUNTERS)

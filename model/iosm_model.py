@@ -457,6 +457,7 @@ class Iosm:
         length = entry.piece.length(self.config.lba_shift)
         if entry.reissues == MAX_REISSUES or not self.any_usable(length):
             self.take_retry(tag)
+            entry.gen = (entry.gen + 1) & GEN_MASK
             self.handbacks.append((tag, STATUS_PATHING))
             return None
         path = self.choose_path(length)

@@ -405,6 +405,7 @@ module iosm_tb;
 
   // reset tracking
   int core_reset_edges = 0;
+  bit core_outputs_known = 0;
   int core_release_edges = 1000;
   bit core_quiet_check = 0;
   int fabric_reset_edges = 0;
@@ -546,8 +547,10 @@ module iosm_tb;
         if (!pathing) begin
           fail($sformatf("parent %0d completed while piece %0d waits for reissue", serial, k));
         end
+        // A tag given up after a failure is retired with one more generation
+        // before its hand-back, and freed with the one after that.
         tag_busy[piece.tag] = 0;
-        next_gen[piece.tag] = (piece.gen + 1) % 64;
+        next_gen[piece.tag] = (piece.gen + 2) % 64;
         gen_known[piece.tag] = 1;
       end
       pieces.delete(key);
@@ -975,6 +978,7 @@ module iosm_tb;
       credit_before = '0;
       if (core_reset_edges == 4) begin
         core_quiet_check = 1;
+        core_outputs_known = 1;
       end
     end else begin
       if (core_reset_edges > 0) begin
@@ -1000,21 +1004,23 @@ module iosm_tb;
       end
     end
 
-    // handshakes on this edge
-    if (host_cqe_valid && host_cqe_ready) begin
-      host_completion(host_cqe_data);
-    end
-    if (host_sqe_valid && host_sqe_ready) begin
-      host_accepted();
-    end
-    if (sub_valid) begin
-      check_sub(sub_sqe, int'(sub_path));
-    end
-    if (rdma_cqe_valid && rdma_cqe_ready && current_valid[0]) begin
-      completion_accepted(0, rdma_cqe_data);
-    end
-    if (tcp_cqe_valid && tcp_cqe_ready && current_valid[1]) begin
-      completion_accepted(1, tcp_cqe_data);
+    // handshakes on this edge, once the power-up reset has reached the ports
+    if (core_outputs_known) begin
+      if (host_cqe_valid && host_cqe_ready) begin
+        host_completion(host_cqe_data);
+      end
+      if (host_sqe_valid && host_sqe_ready) begin
+        host_accepted();
+      end
+      if (sub_valid) begin
+        check_sub(sub_sqe, int'(sub_path));
+      end
+      if (rdma_cqe_valid && rdma_cqe_ready && current_valid[0]) begin
+        completion_accepted(0, rdma_cqe_data);
+      end
+      if (tcp_cqe_valid && tcp_cqe_ready && current_valid[1]) begin
+        completion_accepted(1, tcp_cqe_data);
+      end
     end
     for (int p = 0; p < PATHS; p++) begin
       if (credit_before[p] && bench_credit[p] < 255) begin
@@ -1911,18 +1917,17 @@ module iosm_tb;
   endtask
 
   // A ring write meeting the read of a failed parent's slot, with the
-  // parent's context read refused and then granted. The failed parent takes
-  // a slot with bit 7 set and bits 1:0 clear, its partner the next slot, and
-  // the late parent the slot two on, in the same ring word. The partner's
-  // pieces complete every other cycle to keep the context port busy, and the
-  // late parent is offered at each offset from the failed completion.
+  // parent's context read refused and then granted. The failed parent heads
+  // a ring of 510, in a slot with bit 7 and bit 1 set, so the next parent
+  // goes to the other half of its ring word. Parents four slots apart share
+  // its context bank, and their completions every other cycle keep that
+  // bank busy. The next parent is offered at each offset from the failed
+  // completion.
   task automatic ring_park(int first);
     int failed = first;
-    int partner = first + 1;
-    int late = first + 2;
-    int filler = first + 3;
-    int partner_pieces = template_count(partner);
-    for (int trial = 0; trial < 32; trial++) begin
+    int late = first + 1;
+    int filler = first + 2;
+    for (int trial = 0; trial < 24; trial++) begin
       int offset = trial / 2;
       int phase = trial % 2;
       int serial;
@@ -1930,32 +1935,35 @@ module iosm_tb;
       int issued_before;
       longint start;
       int slot = accepted_since_reset % 512;
-      while (slot % 4 != 0 || slot % 256 < 128) begin
+      while (slot % 4 != 2 || slot % 256 < 128) begin
         submit_queue.push_back(filler);
         slot = (slot + 1) % 512;
       end
       wait_drained(8000);
 
-      engine_scheduled = 1;
+      hold_mask = '1;
       serial = serial_next;
       issued_before = issued_total;
       submit_queue.push_back(failed);
-      submit_queue.push_back(partner);
-      while (issued_total - issued_before < 1 + partner_pieces) begin
+      repeat (509) submit_queue.push_back(filler);
+      while (issued_total - issued_before < 510) begin
         @(posedge core_clk);
-        if (++waited > 2000) begin
+        if (++waited > 4000) begin
           fail("ring test: parents not issued");
           finish();
         end
       end
+      core_cycles(8);
       start = cycle + 2;
       scheduled_at[piece_key(serial, 0)] = start;
-      for (int k = 0; k < partner_pieces; k++) begin
-        scheduled_at[piece_key(serial + 1, k)] = start + 1 + phase + 2 * k;
+      for (int k = 1; k <= 12; k++) begin
+        scheduled_at[piece_key(serial + 4 * k, 0)] = start + phase + 2 * k - 1;
       end
+      engine_scheduled = 1;
+      hold_mask = '0;
       core_cycles(2 + offset);
       submit_queue.push_back(late);
-      core_cycles(2 * partner_pieces + 24);
+      core_cycles(40);
       engine_scheduled = 0;
       scheduled_at.delete();
       wait_drained(8000);
@@ -2009,8 +2017,11 @@ module iosm_tb;
     finish();
   end
 
+  localparam string CASE_FILES [4] = '{"_parents.hex", "_pieces.hex", "_cqes.hex", "_script.hex"};
+
   initial begin
     string base;
+    int handle;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2024,6 +2035,17 @@ module iosm_tb;
       sensor_period = 64;
     end
     base = {"tests/cases/", test_name};
+    foreach (CASE_FILES[i]) begin
+      handle = $fopen({base, CASE_FILES[i]}, "r");
+      if (handle == 0) begin
+        fail({"case file ", base, CASE_FILES[i], " not found"});
+      end else begin
+        $fclose(handle);
+      end
+    end
+    if (errors > 0) begin
+      finish();
+    end
     $readmemh({base, "_parents.hex"}, parent_mem);
     $readmemh({base, "_pieces.hex"}, piece_mem);
     $readmemh({base, "_cqes.hex"}, cqe_mem);

@@ -1,0 +1,151 @@
+IOSM design review
+==================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a
+failing case that was shown on paper, the fix that is now in the
+specification, and the test or run that covers it. Rows R1 to R10 come from
+the first review, rows C1 to C6 from a second one, and row M1 from the Murphi
+message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SRAM contents survive a core reset. After a reset the ring restarts at
+       slot 0 lap 0, and a stale context entry of lap 0 makes a new parent
+       complete before its sub-command is issued. At power-up the free lists
+       hold no tags.
+     - critical
+     - After ``core_rst_n`` ends, the merger sweeps the parent context and the
+       issue unit loads all 1,024 tags; the core ports stay disabled until
+       both are done.
+     - ``test=reset_core`` (core reset in mid-traffic, then new parents); ``make xprop`` (four-state run after power-up)
+   * - R2
+     - A late completion from a failed path is accepted while the reissue
+       waits for credit, frees the tag and lets it be issued twice.
+     - critical
+     - A 1,024-bit reissue-pending vector and the path ID in the completion's
+       SQ identifier; the merger drops a completion whose generation or path
+       differs or whose tag is pending.
+     - ``test=failover`` (late completion from a failed path before and after its reissue, stale and wrong-path duplicates); Murphi message model with ``LATE_DUPLICATES``
+   * - R3
+     - A failed sub-command with no eligible path either fails while healthy
+       paths exist (credits spent) or blocks the issue unit for ever (no path
+       up).
+     - high
+     - Missing credit only delays a reissue. A reissue is given up only when
+       no path is usable and large enough, and then completes with the host
+       pathing error; a parent with no usable path completes the same way.
+     - ``test=failover`` (all paths down, one path left whose maximum transfer is too small, credits exhausted during a failure, three reissues then hand-back)
+   * - R4
+     - With a full retry SRAM the merger would have to stall both streams,
+       while the reissues wait for credit from the blocked paths.
+     - high
+     - The merger never stalls for retries: a flop FIFO in front of the retry
+       SRAM, and the pending vector alone once both are full.
+     - ``test=overflow`` (three of four paths fail with the table full; every parent completes and both streams keep draining)
+   * - R5
+     - A core reset alone returns the core's configuration copy to reset
+       values while the register file still reads the programmed ones.
+     - high
+     - The register file sends the configuration word continuously, so the
+       core has a full copy one round trip after reset; the core ports stay
+       disabled until it arrives. The transport engines are reset with the
+       core (:doc:`integration`).
+     - ``test=reset_core``, ``test=reset_fabric_ref`` and ``test=reset_sweep`` (each reset alone in mid-traffic, an access in the first cycle after each reset)
+   * - R6
+     - Credit checked two stages before it is spent lets a burst overrun a
+       path with one or two credits.
+     - high
+     - Credits are registers in ``path_select``, spent in the cycle that picks
+       the path; ``sub_credit`` is registered at the east edge.
+     - ``test=credits`` (one and two credits per path, saturation at 255); the transport model fails on any credit overrun in every run
+   * - R7
+     - Merger and release sharing the parent-context read port cut issue and
+       merge to about 0.75 a cycle with one-piece parents.
+     - high
+     - Per-slot done and error bits in flops; release reads the context only
+       for a failed parent.
+     - ``test=workload`` (one-piece parents, out-of-order completions): ``issue_rate`` and ``merge_rate`` 1.0
+   * - R8
+     - The sensor keep-out over the parent-context pin edge blocks up to 100
+       macro pins, and macros abut a neighbour with their pin edge.
+     - high
+     - Macros in pairs, left MY and right R0, with pin edges facing a shared
+       channel; the sensor against the pin-free side of the context group.
+     - ``scripts/check_floorplan.py`` in ``make ci`` (keep-outs, orientation, pin-edge clearance); ``runs/placed.png``
+   * - R9
+     - A core sized from the first synthesis ends at 56 to 59% utilization
+       after scan, hold buffers and repair.
+     - medium
+     - The core is sized from the scan netlist plus 15%; logic may use the
+       edge strips and channels, with soft blockages at channel mouths.
+     - the outline sums in ``doc/floorplan.rst``; utilization after placement in ``runs/runs.csv``
+   * - R10
+     - ``core_rst_n`` falling between edges while ``host_sqe_valid`` is high
+       lets the host complete a transfer on the edge that clears the skid
+       buffer.
+     - medium
+     - Changed by C4: reset assertion is synchronized, each port's readys and
+       valids are gated by a flop of its own domain, and the logic behind it
+       is cleared one cycle later, so a transfer on the gating edge is still
+       taken.
+     - ``test=reset_core`` (core reset asserted between edges in each cycle of a transfer)
+   * - C1
+     - After a retry overflow, a tag queued while its pending bit is also set
+       is reissued by the scan and again when the queue entry pops, possibly
+       under a reused tag.
+     - high
+     - From the first overflow until a full scan pass finds the pending
+       vector empty, new retries are recorded only in the vector.
+     - ``test=overflow`` (two paths with 512 sub-commands each, path 0 failing while path 1 has no credit, retries beyond the queue); Murphi message model with ``ORIGINAL_RETRY_RULE`` shows the double reissue
+   * - C2
+     - A piece cut for a path with a large maximum transfer cannot be reissued
+       when that path fails and the others are smaller.
+     - high
+     - Pieces are cut at the smallest maximum transfer of all enabled paths,
+       up or down, so any piece fits any enabled path.
+     - ``test=config`` and ``test=errors`` (cut size at the smallest enabled maximum transfer, several geometries); ``test=failover`` (reissue after a path fails)
+   * - C3
+     - The 6-bit generation wraps after 65,536 sub-commands (77 us), so a
+       very late completion can match a live command.
+     - high
+     - Interface rule: an engine returns exactly one completion per
+       sub-command and discards any response after it reported a path
+       failure (:doc:`integration`).
+     - the transport model in every run sends one completion per sub-SQE except in the directed stale cases of ``test=failover``; Murphi message model
+   * - C4
+     - Gating port handshakes with an asynchronously asserted reset changes
+       them inside the host's setup window.
+     - high
+     - Reset assertion is synchronized too; port readys and valids are gated
+       by a flop in the port's own domain.
+     - ``test=reset_core`` (reset asserted at every phase of a transfer, port handshakes checked at each edge)
+   * - C5
+     - A reset of ``ref_clk`` alone leaves the sensor disabled while the
+       registers read enabled.
+     - high
+     - The register file sends the sensor settings continuously, so they
+       return one transfer after ``ref_rst_n`` ends.
+     - ``test=reset_fabric_ref`` (ref reset alone, the alarm returns with no AHB write)
+   * - C6
+     - An AHB write whose address phase was taken during a fabric reset is
+       answered OKAY after the reset, but no register was written.
+     - medium
+     - The slave answers ERROR for the first two cycles after a fabric reset.
+     - ``test=reset_fabric_ref`` (an AHB transfer caught by a fabric reset ends in ERROR)
+   * - M1
+     - A late response from a failed path, arriving after a hand-back has
+       cleared the tag's pending bit and before the tag is reused, matches
+       generation and path and is merged.
+     - high
+     - The issue unit writes the table entry with the next generation before
+       it hands a retried tag back.
+     - Murphi message model (``HANDBACK_KEEPS_GENERATION`` shows the case)
