@@ -293,8 +293,10 @@ Where requests meet
      - both merged, in successive cycles; the count rises by two and the first
        error in merge order is kept
    * - Completions on both streams in one cycle
-     - one is taken (round robin between RDMA, TCP and hand-backs); the other
-       waits with its ready at 0. The order of merging is free
+     - each stream has its own input register, so both can be taken in the
+       same cycle; the merger then takes them one a cycle, round robin between
+       RDMA, TCP and hand-backs, and a stream's ready falls while its register
+       waits. The order of merging is free
    * - A new issue and a merge on one table bank
      - never happens: the new tag is taken from another bank. If no other bank
        has a free tag, the issue waits a cycle

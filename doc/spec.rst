@@ -323,6 +323,10 @@ a retry finds no room. The issue unit clears each offered tag's pending bit
 exactly once, no later than the reissued sub-SQE leaves, and never for a piece
 that it hands back before its first issue.
 
+The queue holds 264 retries in order (8 in the FIFO, 256 in the SRAM), and
+the issue unit holds one more while it works on it, so 265 failures can be in
+order before overflow mode starts.
+
 The issue unit takes retries ahead of new pieces. A reissue reads the table
 entry and the parent descriptor, then picks an eligible path as above (the
 failed path is down and so not usable). It writes the entry back with the new

@@ -62,6 +62,14 @@ RUN_CORE_UNCONFIGURED = 14
 RUN_FABRIC_STARTUP = 15
 RUN_RING_PARK = 16
 RUN_SENSOR_ORDER = 17
+RUN_SCAN_REFAIL = 18
+RUN_SCAN_BEHIND = 19
+RUN_LATE_SUCCESS = 20
+RUN_BACK_TO_BACK = 21
+RUN_FAIL_DESCENDING = 22
+
+# RUN_LATE_SUCCESS waits for the parent's completion instead of a delay
+LATE_AFTER_RELEASE = 255
 
 ALL = (1 << m.PATHS) - 1
 BOGUS_STATUS = 0x0006
@@ -125,9 +133,14 @@ class Case:
             self.write(m.REG_PATH_MDTS + 4 * path, value, settle=False)
         self.write(m.REG_PATH_ENABLE, enable)
 
-    def parent(self, opcode, lbas, slba=None, behaviour=None, qid=None, fields=None):
-        """Add a parent template; lbas is the transfer length in LBAs."""
-        rnd = self.random
+    def parent(self, opcode, lbas, slba=None, behaviour=None, qid=None, fields=None,
+               generator=None):
+        """Add a parent template; lbas is the transfer length in LBAs.
+
+        A parent drawn from its own generator leaves the case's sequence, and
+        so every template made before it, unchanged.
+        """
+        rnd = self.random if generator is None else generator
         if slba is None:
             slba = rnd.randrange(1 << 36)
         sqe = m.Sqe.build(
@@ -727,6 +740,39 @@ def failover():
     case.op(OP_MEND, b=0x04)
     case.op(OP_COUNTERS)
     case.write(m.REG_PATH_UP, ALL)
+
+    # Path 1 has no credit when the first piece fails, so its retry waits
+    # until the second failure leaves no usable path and both are handed back.
+    case.begin("late success after a hand-back")
+    case.configure(stripe_shift=12, lba_shift=12, enable=0x03)
+    case.op(OP_HOST, 100, 0)
+    case.op(OP_DELAY, 2, 4)
+    directed = random.Random(141)
+    single = case.parent(m.OPC_READ, 1, slba=9, behaviour=[Behaviour(delay=2)],
+                         generator=directed)
+    pair = case.parent(m.OPC_WRITE, 2, slba=64, behaviour=[Behaviour(fails=1), Behaviour(fails=1)],
+                       generator=directed)
+    case.op(OP_CREDIT_HOLD, b=ALL)
+    case.op(OP_SOAK, single)
+    case.op(OP_DRAIN)
+    for delay in list(range(21)) + [LATE_AFTER_RELEASE]:
+        case.write(m.REG_PATH_UP, 0x03)
+        case.op(OP_CREDIT_GIVE, 0, 1)
+        case.op(OP_CREDIT_GIVE, 1, 1)
+        case.op(OP_MARK)
+        case.op(OP_HOLD, b=0x03)
+        case.submit(pair)
+        case.op(OP_WAIT_ISSUED, 2)
+        case.op(OP_UNHOLD, b=0x01)
+        case.op(OP_WAIT_FAILURES, 1)
+        case.op(OP_EXPECT_QUIET, 30)
+        case.op(OP_RUN, RUN_LATE_SUCCESS, pair | delay << 12)
+        case.op(OP_UNHOLD, b=0x02)
+        case.op(OP_DRAIN)
+    case.op(OP_CREDIT_FREE, b=ALL)
+    case.op(OP_COUNTERS)
+    case.write(m.REG_PATH_UP, ALL)
+    case.write(m.REG_PATH_ENABLE, ALL)
     return case
 
 
@@ -797,7 +843,59 @@ def overflow():
     case.op(OP_UNHOLD, b=ALL)
     case.op(OP_DRAIN)
     case.op(OP_COUNTERS)
+
+    directed = random.Random(151)
+    filler = case.parent(m.OPC_READ, 1, slba=11, behaviour=[Behaviour(delay=2)],
+                         generator=directed)
+    pool = len(case.templates)
+    for _ in range(30):
+        case.parent(m.OPC_READ, 1, behaviour=[Behaviour(delay=directed.randrange(8))],
+                    generator=directed)
+
+    # The testbench makes the second failures itself, out of the model's
+    # sight, and judges a parent whose piece was handed back on its own.
+    case.begin("retry failing again ahead of the scan")
+    fill_retry_queue(case, filler, pool)
+    case.op(OP_RUN, RUN_SCAN_REFAIL)
+    recover_paths(case)
+
+    case.begin("retry recorded behind the scan")
+    fill_retry_queue(case, filler, pool)
+    case.op(OP_RUN, RUN_SCAN_BEHIND)
+    recover_paths(case)
     return case
+
+
+def fill_retry_queue(case, filler, pool):
+    """Paths 0 and 1 fail 300 sub-commands while path 2, the only other path, has no credit."""
+    case.configure(stripe_shift=12, lba_shift=12, enable=0x04)
+    case.op(OP_HOST, 100, 0)
+    case.op(OP_DELAY, 2, 8)
+    case.op(OP_CREDIT_HOLD, b=ALL)
+    case.op(OP_SOAK, filler)
+    case.op(OP_DRAIN)
+    case.op(OP_CREDIT_GIVE, 0, 200)
+    case.op(OP_CREDIT_GIVE, 1, 200)
+    case.write(m.REG_PATH_ENABLE, 0x07)
+    case.op(OP_MARK)
+    case.op(OP_HOLD, b=0x07)
+    case.submit(pool, 30, 10)
+    case.op(OP_WAIT_ISSUED, 300)
+    case.op(OP_RUN, RUN_FAIL_DESCENDING, 0x03)
+    case.op(OP_BREAK, b=0x03)
+    case.op(OP_UNHOLD, b=0x03)
+    case.op(OP_WAIT_FAILURES, 300)
+
+
+def recover_paths(case):
+    case.op(OP_MEND, b=0x03)
+    case.write(m.REG_PATH_UP, 0x03)
+    case.op(OP_CREDIT_FREE, b=ALL)
+    case.op(OP_UNHOLD, b=ALL)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+    case.write(m.REG_PATH_UP, ALL)
+    case.write(m.REG_PATH_ENABLE, ALL)
 
 
 def errors():
@@ -921,6 +1019,34 @@ def errors():
     case.op(OP_DRAIN)
     case.op(OP_RUN, RUN_RING_PARK, ring)
     case.op(OP_COUNTERS)
+
+    # Paths 0 and 2 share the RDMA stream. A piece's delay is its place in
+    # the train of completions, one a cycle.
+    case.begin("back-to-back completions on one stream")
+    case.configure(stripe_shift=12, lba_shift=12, enable=0x05)
+    case.op(OP_HOST, 100, 0)
+    train = [
+        [Behaviour(status=0x0281, delay=0), Behaviour(delay=1)],
+        [Behaviour(status=0x4004, delay=3), Behaviour(delay=2)],
+        [Behaviour(status=0x0106, later_error=True, delay=5),
+         Behaviour(status=0x2085, first_error=True, delay=4)],
+        [Behaviour(delay=6), Behaviour(status=0x0702, delay=8)],
+        [Behaviour(status=0x0004, delay=7), Behaviour(delay=9)],
+    ]
+    directed = random.Random(161)
+    first = len(case.templates)
+    for behaviours in train:
+        case.parent(m.OPC_READ, 2, slba=directed.randrange(1 << 30) * 2, behaviour=behaviours,
+                    generator=directed)
+    case.op(OP_MARK)
+    case.op(OP_HOLD, b=ALL)
+    case.submit(first, len(train))
+    case.op(OP_WAIT_ISSUED, 2 * len(train))
+    case.op(OP_RUN, RUN_BACK_TO_BACK, first | len(train) << 12)
+    case.op(OP_UNHOLD, b=ALL)
+    case.op(OP_DRAIN)
+    case.op(OP_COUNTERS)
+    case.write(m.REG_PATH_ENABLE, ALL)
     return case
 
 

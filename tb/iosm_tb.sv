@@ -62,6 +62,11 @@ module iosm_tb;
   localparam int RUN_FABRIC_STARTUP = 15;
   localparam int RUN_RING_PARK = 16;
   localparam int RUN_SENSOR_ORDER = 17;
+  localparam int RUN_SCAN_REFAIL = 18;
+  localparam int RUN_SCAN_BEHIND = 19;
+  localparam int RUN_LATE_SUCCESS = 20;
+  localparam int RUN_BACK_TO_BACK = 21;
+  localparam int RUN_FAIL_DESCENDING = 22;
 
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -100,6 +105,12 @@ module iosm_tb;
 
   // the context sweep and free-list load after a core reset
   localparam int INIT_CYCLES = 128;
+
+  // retry FIFO and retry SRAM together
+  localparam int RETRY_ROOM = 8 + 256;
+
+  // late success sent once its parent has completed
+  localparam int LATE_AFTER_RELEASE = 255;
 
   // piece states
   localparam int PIECE_NONE = 0;
@@ -302,6 +313,7 @@ module iosm_tb;
   int inst_state [INSTANCES];
   bit inst_relaxed [INSTANCES];
   bit inst_force_pathing [INSTANCES];
+  bit inst_pieces_decide [INSTANCES];
   logic [511:0] inst_sqe [INSTANCES];
   longint inst_accept [INSTANCES];
   longint inst_first_sub [INSTANCES];
@@ -325,6 +337,23 @@ module iosm_tb;
   function automatic longint piece_key(int serial, int piece);
     return (longint'(serial) << 16) | longint'(piece);
   endfunction
+
+  // failures, reissues and hand-backs as the ports show them
+  longint failure_log [$];
+  longint failure_cycles [$];
+  longint reissue_log [$];
+  longint reissue_cycles [$];
+  piece_t handed_back [longint];
+  int handback_total = 0;
+  int retries_waiting = 0;
+
+  // a piece whose next completion the engine turns into a path failure
+  bit fail_next [longint];
+
+  // completions taken on the RDMA stream while a train is timed
+  bit train_on = 0;
+  longint train_keys [$];
+  longint train_cycles [$];
 
   // tags as the bench sees them
   bit tag_busy [1024];
@@ -370,6 +399,7 @@ module iosm_tb;
     int serial;
     int piece;
     longint ready;
+    logic [14:0] status;
   } job_t;
   job_t jobs [2][$];
   job_t current [2];
@@ -472,6 +502,7 @@ module iosm_tb;
     inst_sqe[index] = sqe;
     inst_relaxed[index] = 0;
     inst_force_pathing[index] = force_pathing_next;
+    inst_pieces_decide[index] = 0;
     force_pathing_next = 0;
     inst_first_sub[index] = -1;
     inst_last_sub[index] = -1;
@@ -520,6 +551,14 @@ module iosm_tb;
     if (inst_force_pathing[index]) begin
       expected[127:113] = STATUS_PATHING;
     end
+    if (inst_pieces_decide[index] && expected[127:113] == '0) begin
+      for (int k = 0; k < template_count(template_index); k++) begin
+        longint key = piece_key(serial, k);
+        if (pieces.exists(key) && pieces[key].state == PIECE_FAILED) begin
+          expected[127:113] = STATUS_PATHING;
+        end
+      end
+    end
     status = data[127:113];
     if (data != expected) begin
       if (!(inst_relaxed[index] && status == STATUS_PATHING
@@ -552,6 +591,9 @@ module iosm_tb;
         tag_busy[piece.tag] = 0;
         next_gen[piece.tag] = (piece.gen + 2) % 64;
         gen_known[piece.tag] = 1;
+        handed_back[key] = piece;
+        handback_total++;
+        retries_waiting--;
       end
       pieces.delete(key);
     end
@@ -710,6 +752,9 @@ module iosm_tb;
       piece.failed_gen = piece.gen;
       piece.failed_path = piece.path;
       piece.state = PIECE_ISSUED;
+      reissue_log.push_back(key);
+      reissue_cycles.push_back(cycle);
+      retries_waiting--;
       piece.gen = gen;
       piece.path = path;
       piece.attempts++;
@@ -731,9 +776,10 @@ module iosm_tb;
   endtask
 
   task automatic add_job(bit bogus, int tag, int gen, int path, int path_field, int serial,
-                         int piece, longint ready);
+                         int piece, longint ready, logic [14:0] status = BOGUS_STATUS);
     job_t job;
     job.bogus = bogus;
+    job.status = status;
     job.tag = tag;
     job.gen = gen;
     job.path = path;
@@ -817,12 +863,16 @@ module iosm_tb;
     job = jobs[stream][choice];
     jobs[stream].delete(choice);
     if (job.bogus) begin
-      status = BOGUS_STATUS;
+      status = job.status;
     end else begin
       int index = job.serial % INSTANCES;
+      longint key = piece_key(job.serial, job.piece);
       logic [255:0] record = piece_mem[template_first(inst_template[index]) + job.piece];
-      piece_t piece = pieces[piece_key(job.serial, job.piece)];
-      if (broken_mask[job.path] || piece.attempts <= int'(record[182:180])) begin
+      piece_t piece = pieces[key];
+      if (fail_next.exists(key)) begin
+        fail_next.delete(key);
+        status = random_path_status();
+      end else if (broken_mask[job.path] || piece.attempts <= int'(record[182:180])) begin
         status = random_path_status();
       end else begin
         status = record[197:183];
@@ -855,7 +905,9 @@ module iosm_tb;
     merged_total++;
     if (job.bogus) begin
       dropped_total++;
-      bogus_waiting[key]--;
+      if (bogus_waiting.exists(key)) begin
+        bogus_waiting[key]--;
+      end
       bogus_done[key] = cycle;
       return;
     end
@@ -871,8 +923,15 @@ module iosm_tb;
       credit_due[job.path].push_back(cycle + 1);
     end
     inst_last_merge[index] = cycle;
+    if (train_on && stream == 0) begin
+      train_keys.push_back(key);
+      train_cycles.push_back(cycle);
+    end
     if (path_failure(status)) begin
       failures_total++;
+      failure_log.push_back(key);
+      failure_cycles.push_back(cycle);
+      retries_waiting++;
       failure_count[job.path]++;
       piece.state = PIECE_FAILED;
       if (path_up[job.path]) begin
@@ -934,6 +993,7 @@ module iosm_tb;
     expect_queue.delete();
     accepted_since_reset = 0;
     pieces.delete();
+    retries_waiting = 0;
     bogus_waiting.delete();
     bogus_done.delete();
     for (int s = 0; s < 2; s++) begin
@@ -1314,10 +1374,12 @@ module iosm_tb;
           $display("sub-test %0d of %s at %t", a, test_name, $time);
           script_issued_from = issued_total;
           script_failures_from = failures_total;
+          clear_logs();
         end
         OP_MARK: begin
           script_issued_from = issued_total;
           script_failures_from = failures_total;
+          clear_logs();
         end
         OP_WRITE: reg_write(address, b, 0, size);
         OP_READ: reg_check(address, b, read_mask);
@@ -1440,6 +1502,11 @@ module iosm_tb;
       RUN_FABRIC_STARTUP: fabric_startup();
       RUN_RING_PARK: ring_park(int'(argument));
       RUN_SENSOR_ORDER: sensor_order();
+      RUN_SCAN_REFAIL: scan_refail();
+      RUN_SCAN_BEHIND: scan_behind();
+      RUN_LATE_SUCCESS: late_success(int'(argument[11:0]), int'(argument[23:12]));
+      RUN_BACK_TO_BACK: back_to_back(int'(argument[11:0]), int'(argument[23:12]));
+      RUN_FAIL_DESCENDING: fail_descending(PATHS'(argument));
       default: fail($sformatf("unknown procedure %0d", number));
     endcase
   endtask
@@ -1991,6 +2058,399 @@ module iosm_tb;
     end
     reg_write(REG_TSENSE_CTRL, 32'h0);
     wait_alarm(0, 24, "sensor disable");
+  endtask
+
+  // Retries, scan and hand-backs
+
+  task automatic clear_logs();
+    failure_log.delete();
+    failure_cycles.delete();
+    reissue_log.delete();
+    reissue_cycles.delete();
+  endtask
+
+  function automatic int latest_serial(int template_index);
+    int serial = -1;
+    for (int i = 0; i < INSTANCES; i++) begin
+      if (inst_state[i] == PARENT_ACCEPTED && inst_template[i] == template_index
+          && inst_serial[i] > serial) begin
+        serial = inst_serial[i];
+      end
+    end
+    return serial;
+  endfunction
+
+  task automatic decide_by_pieces();
+    for (int i = 0; i < INSTANCES; i++) begin
+      if (inst_state[i] == PARENT_ACCEPTED) begin
+        inst_pieces_decide[i] = 1;
+      end
+    end
+  endtask
+
+  task automatic wait_failures(int total);
+    int waited = 0;
+    while (failures_total < total) begin
+      @(posedge core_clk);
+      if (++waited > 400) begin
+        fail("forced path failure not taken within 400 cycles");
+        finish();
+      end
+    end
+  endtask
+
+  task automatic credit_for_reissue(output longint key);
+    int seen = reissue_log.size();
+    int waited = 0;
+    to_give[2]++;
+    while (reissue_log.size() == seen) begin
+      @(posedge core_clk);
+      if (++waited > 400) begin
+        fail($sformatf("no reissue within 400 cycles of a credit on path 2, %0d retries waiting",
+                       retries_waiting));
+        finish();
+      end
+    end
+    key = reissue_log[seen];
+  endtask
+
+  // Every sub-command outstanding on the given paths fails, one a cycle and
+  // the highest tag first, so the retries left to the scan are the lowest.
+  task automatic fail_descending(logic [PATHS-1:0] paths);
+    longint by_tag [int];
+    int total = 0;
+    int waited = 0;
+    int failures_before = failures_total;
+    longint start = cycle + 2;
+    foreach (pieces[key]) begin
+      if (pieces[key].state == PIECE_ISSUED && paths[pieces[key].path]) begin
+        by_tag[pieces[key].tag] = key;
+      end
+    end
+    for (int tag = 1023; tag >= 0; tag--) begin
+      if (by_tag.exists(tag)) begin
+        scheduled_at[by_tag[tag]] = start + total;
+        fail_next[by_tag[tag]] = 1;
+        total++;
+      end
+    end
+    engine_scheduled = 1;
+    while (failures_total - failures_before < total) begin
+      @(posedge core_clk);
+      if (++waited > 4 * total + 400) begin
+        fail($sformatf("only %0d of %0d path failures taken", failures_total - failures_before,
+                       total));
+        finish();
+      end
+    end
+    engine_scheduled = 0;
+    scheduled_at.delete();
+  endtask
+
+  // every failure since the mark ended in exactly one reissue or hand-back
+  task automatic check_retry_outcomes(string name, int handbacks_before);
+    int handbacks = handback_total - handbacks_before;
+    $display("%s: %0d path failures, %0d reissues, %0d hand-backs", name, failure_log.size(),
+             reissue_log.size(), handbacks);
+    if (failure_log.size() != reissue_log.size() + handbacks) begin
+      fail($sformatf("%0d path failures but %0d reissues and %0d hand-backs", failure_log.size(),
+                     reissue_log.size(), handbacks));
+    end
+  endtask
+
+  // Both streams can hand over a completion in one cycle, and the merge
+  // order of the two is free. A reissue that matches a failure taken in the
+  // same cycle as the next one in the log is moved up to that place.
+  function automatic bit next_in_failure_order(longint key, int position);
+    for (int i = position; i < failure_log.size(); i++) begin
+      if (failure_cycles[i] != failure_cycles[position]) begin
+        return 0;
+      end
+      if (failure_log[i] == key) begin
+        failure_log[i] = failure_log[position];
+        failure_log[position] = key;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Path 2 gets one credit at a time. The queue gives its retries back in
+  // failure order, so the first reissue out of that order is the scan's.
+  task automatic drain_retry_queue(output int queued, output longint scan_first);
+    longint key;
+    queued = 0;
+    scan_first = -1;
+    while (queued < reissue_log.size() && next_in_failure_order(reissue_log[queued], queued)) begin
+      queued++;
+    end
+    while (retries_waiting > 0) begin
+      credit_for_reissue(key);
+      if (next_in_failure_order(key, queued)) begin
+        queued++;
+      end else begin
+        scan_first = key;
+        break;
+      end
+    end
+    if (queued < RETRY_ROOM) begin
+      fail($sformatf("only %0d retries left the queue in failure order, it has room for %0d",
+                     queued, RETRY_ROOM));
+    end
+    if (scan_first < 0) begin
+      fail("setup: every retry left through the queue, the scan never ran");
+    end
+  endtask
+
+  // While the scan holds its last retry, which waits for a credit on path 2,
+  // a tag that left the queue fails again on path 2, ahead of the scan. Path
+  // 2 goes down, so retries are handed back until paths 0 and 1 come up.
+  task automatic scan_refail();
+    int queued;
+    longint scan_first;
+    longint key;
+    longint target = -1;
+    int scan_tag;
+    int pending;
+    int last_tag = -1;
+    int target_tag;
+    int failures_before;
+    int handbacks_before;
+    int reissues_before;
+    string outcome;
+    int handbacks_start = handback_total;
+    decide_by_pieces();
+    engine_scheduled = 1;
+    drain_retry_queue(queued, scan_first);
+    if (scan_first < 0) begin
+      engine_scheduled = 0;
+      return;
+    end
+    scan_tag = pieces[scan_first].tag;
+    pending = retries_waiting;
+    while (retries_waiting > 1) begin
+      credit_for_reissue(key);
+    end
+
+    // highest tag reissued on path 2 from the queue
+    foreach (pieces[k]) begin
+      if (pieces[k].state == PIECE_FAILED) begin
+        last_tag = pieces[k].tag;
+      end
+      if (pieces[k].state == PIECE_ISSUED && pieces[k].path == 2 && pieces[k].attempts > 1
+          && (target < 0 || pieces[k].tag > pieces[target].tag)) begin
+        target = k;
+      end
+    end
+    if (target < 0 || pieces[target].tag <= last_tag) begin
+      fail($sformatf("setup: no tag reissued from the queue lies above the scan at tag %0d",
+                     last_tag));
+      engine_scheduled = 0;
+      return;
+    end
+    target_tag = pieces[target].tag;
+    $display("scan refail: %0d retries left the queue in failure order, the scan began at tag %0d with %0d pending, tag %0d fails again while tag %0d waits for a credit",
+             queued, scan_tag, pending, target_tag, last_tag);
+
+    // second failure, then paths 0 and 1 up
+    failures_before = failures_total;
+    handbacks_before = handback_total;
+    fail_next[target] = 1;
+    scheduled_at[target] = cycle;
+    wait_failures(failures_before + 1);
+    reissues_before = reissue_log.size();
+    broken_mask &= ~PATHS'(3);
+    reg_write(REG_PATH_UP, 32'h3);
+    engine_scheduled = 0;
+    scheduled_at.delete();
+    hold_mask = '0;
+    wait_drained(20000);
+    outcome = handed_back.exists(target) ? "handed back" : "reissued";
+    $display("scan refail: after it %0d retries were handed back and %0d reissued, tag %0d %s",
+             handback_total - handbacks_before, reissue_log.size() - reissues_before, target_tag,
+             outcome);
+    check_retry_outcomes("scan refail", handbacks_start);
+  endtask
+
+  // Once the scan has found every retry, tags below it fail one at a time,
+  // each at a longer distance from the reissue before it. Every one must be
+  // reissued, whether the scan or the queue takes it.
+  task automatic scan_behind();
+    int queued;
+    longint scan_first;
+    longint key;
+    int burst_first;
+    int waited = 0;
+    string burst = "";
+    int distances [12] = '{0, 8, 16, 24, 28, 32, 36, 40, 44, 48, 120, 504};
+    int handbacks_start = handback_total;
+    decide_by_pieces();
+    engine_scheduled = 1;
+    drain_retry_queue(queued, scan_first);
+    if (scan_first < 0) begin
+      engine_scheduled = 0;
+      return;
+    end
+    while (retries_waiting > 8) begin
+      credit_for_reissue(key);
+    end
+
+    // the last retries go to paths 0 and 1 as fast as the scan finds them
+    burst_first = reissue_log.size();
+    broken_mask &= ~PATHS'(3);
+    reg_write(REG_PATH_UP, 32'h3);
+    while (retries_waiting > 0) begin
+      @(posedge core_clk);
+      if (++waited > 4000) begin
+        fail($sformatf("%0d retries not reissued after paths 0 and 1 came up", retries_waiting));
+        finish();
+      end
+    end
+    for (int i = burst_first; i < reissue_log.size(); i++) begin
+      burst = {burst, $sformatf(" %0d@%0d", pieces[reissue_log[i]].tag,
+                                reissue_cycles[i] - reissue_cycles[burst_first])};
+    end
+    $display("scan behind: %0d retries left the queue in failure order, last scan reissues (tag@cycle):%s",
+             queued, burst);
+
+    foreach (distances[i]) begin
+      longint target = -1;
+      int target_tag;
+      int attempts;
+      longint failed_at;
+      core_cycles(distances[i]);
+      foreach (pieces[k]) begin
+        if (pieces[k].state == PIECE_ISSUED && pieces[k].path == 2
+            && (target < 0 || pieces[k].tag < pieces[target].tag)) begin
+          target = k;
+        end
+      end
+      if (target < 0) begin
+        fail("setup: no sub-command left outstanding on path 2");
+        break;
+      end
+      target_tag = pieces[target].tag;
+      attempts = pieces[target].attempts;
+      fail_next[target] = 1;
+      scheduled_at[target] = cycle;
+      wait_failures(failures_total + 1);
+      failed_at = cycle;
+      waited = 0;
+      while (!(pieces.exists(target) && pieces[target].state == PIECE_ISSUED
+               && pieces[target].attempts > attempts)) begin
+        @(posedge core_clk);
+        waited++;
+        if (handed_back.exists(target) || waited > 8000) begin
+          string outcome = handed_back.exists(target) ? "handed back" : "never reissued";
+          fail($sformatf("tag %0d, failed %0d cycles after the reissue before it, was %s",
+                         target_tag, distances[i], outcome));
+          finish();
+        end
+      end
+      $display("scan behind: tag %0d failed %0d cycles after the reissue before it, reissued %0d cycles later",
+               target_tag, distances[i], cycle - failed_at);
+    end
+    engine_scheduled = 0;
+    scheduled_at.delete();
+    hold_mask = '0;
+    wait_drained(20000);
+    check_retry_outcomes("scan behind", handbacks_start);
+  endtask
+
+  // A success with the original command ID of a piece that has been handed
+  // back, sent from its first path a number of cycles after the other
+  // piece's failure. It must be dropped without a trace.
+  task automatic late_success(int template_index, int delay);
+    int serial = latest_serial(template_index);
+    int index = serial % INSTANCES;
+    longint key = piece_key(serial, 0);
+    int failures_before = failures_total;
+    int dropped_before;
+    int waited = 0;
+    logic [31:0] completed_before;
+    piece_t first;
+    if (serial < 0 || !pieces.exists(key) || pieces[key].state != PIECE_FAILED
+        || pieces[key].path != 0) begin
+      fail("setup: the first piece has not failed on path 0");
+      return;
+    end
+    first = pieces[key];
+    reg_read(REG_COUNTERS + 12'h4, completed_before);
+
+    hold_mask &= ~PATHS'(2);
+    wait_failures(failures_before + 1);
+    if (delay == LATE_AFTER_RELEASE) begin
+      while (inst_state[index] != PARENT_RELEASED) begin
+        @(posedge core_clk);
+        if (++waited > 400) begin
+          fail("parent not completed after both pieces failed");
+          finish();
+        end
+      end
+    end else begin
+      core_cycles(delay);
+    end
+    dropped_before = dropped_total;
+    add_job(1, first.tag, first.gen, 0, 0, serial, 0, cycle, 15'h0);
+    waited = 0;
+    while (dropped_total == dropped_before || inst_state[index] != PARENT_RELEASED) begin
+      @(posedge core_clk);
+      if (++waited > 400) begin
+        fail($sformatf("late success sent %0d cycles after the second failure: %s", delay,
+                       dropped_total == dropped_before ? "not taken" : "parent never completes"));
+        finish();
+      end
+    end
+    core_cycles(16);
+    reg_check(REG_COUNTERS + 12'h4, completed_before);
+  endtask
+
+  // Completions of several parents on the RDMA stream, one a cycle, in the
+  // order that each piece's delay field gives.
+  task automatic back_to_back(int first, int count);
+    int total = 0;
+    int waited = 0;
+    longint start = cycle + 2;
+    for (int t = first; t < first + count; t++) begin
+      int serial = latest_serial(t);
+      for (int k = 0; k < template_count(t); k++) begin
+        longint key = piece_key(serial, k);
+        logic [255:0] record = piece_mem[template_first(t) + k];
+        if (serial < 0 || !pieces.exists(key) || pieces[key].state != PIECE_ISSUED
+            || stream_of(pieces[key].path) != 0) begin
+          fail($sformatf("setup: piece %0d of template %0d is not outstanding on the RDMA stream",
+                         k, t));
+          return;
+        end
+        scheduled_at[key] = start + longint'(record[205:198]);
+        total++;
+      end
+    end
+    train_keys.delete();
+    train_cycles.delete();
+    train_on = 1;
+    engine_scheduled = 1;
+    while (train_keys.size() < total) begin
+      @(posedge core_clk);
+      if (++waited > 200) begin
+        fail($sformatf("only %0d of %0d completions taken", train_keys.size(), total));
+        break;
+      end
+    end
+    engine_scheduled = 0;
+    train_on = 0;
+    for (int i = 0; i < train_keys.size(); i++) begin
+      if (scheduled_at[train_keys[i]] != start + i) begin
+        fail($sformatf("completion %0d of the train taken out of its order", i));
+      end
+      if (i > 0 && train_cycles[i] != train_cycles[i - 1] + 1) begin
+        fail($sformatf("completion %0d of the train taken %0d cycles after the one before", i,
+                       train_cycles[i] - train_cycles[i - 1]));
+      end
+    end
+    scheduled_at.delete();
+    $display("back to back: %0d completions of %0d parents taken in %0d cycles", train_keys.size(),
+             count, train_cycles.size() > 0 ? train_cycles[$] - train_cycles[0] + 1 : 0);
   endtask
 
   // Start and finish
