@@ -8,6 +8,7 @@ PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 all: place check-floorplan
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # testbench, coverage and mutants on the RTL
 function:
@@ -57,3 +58,12 @@ views: $(FINAL).odb
 
 $(FINAL).odb:
 	$(MAKE) -f Makefile final
+
+# Whole sign-off from the committed files: the flow to GDS, the views, the
+# signoff command and our own checks. Both judgements run, and the target
+# fails if either does.
+signoff: views
+	status=0; \
+	$(SIGNOFF) -j 12 --out build/signoff/iosm || status=1; \
+	$(MAKE) --no-print-directory -f Makefile own-checks || status=1; \
+	exit $$status
