@@ -27,6 +27,17 @@ if {![info exists ::env(IOSM_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
+# scan hops between domains
+# A lockup latch passes the chain from one domain to the next. OpenSTA keeps
+# the scan input's checks with scan_en at 0, so the hop would be timed between
+# asynchronous clocks here. It carries data only in shift, where it is timed
+# in phase, so it is bounded by the shortest period and has no hold check.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_max_delay 1176 -ignore_clock_latency -through $lockup_outputs
+  set_false_path -hold -through $lockup_outputs
+}
+
 # boundary cells
 # Every input is driven by a BUFx4 in the neighbouring block, and every
 # output sees about 4 fF of pin and wire.
@@ -79,12 +90,13 @@ set_output_delay {*}$ref_outside -max 5000 [get_ports temp_alarm]
 set_output_delay {*}$ref_outside -min 0 [get_ports temp_alarm]
 
 # scan ports
-# They carry the chains only in shift. The figures here keep the chain heads
-# and tails timed rather than loose, and fit any placement.
-set_input_delay -clock core_clk -max 588 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 588 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
+# They carry the chains only in shift. Half a period on each side keeps the
+# chain heads and tails timed rather than loose. Every chain starts and ends
+# on a core_clk flop.
+set_input_delay {*}$core_outside -max 588 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 588 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # raw resets
 # Each reset port is asynchronous and feeds only the two-stage synchronizer

@@ -78,3 +78,48 @@ set_input_delay {*}$ref_outside -max 5000 [get_ports ref_rst_n]
 set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 set_output_delay {*}$ref_outside -max 5000 [get_ports temp_alarm]
 set_output_delay {*}$ref_outside -min 0 [get_ports temp_alarm]
+
+# raw resets
+# Each reset port feeds only the synchronizer of its own domain, whose first
+# stage takes it asynchronously. It is bounded by one shift period and has
+# no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
+
+# clock domain crossings
+# In shift every flop takes SI, so the D inputs of the synchronizer first
+# stages and of the captured data words carry nothing. They keep the
+# functional bound of the faster of their clocks. Without the hold exception
+# they would be held to the skew between two trees that differ by several
+# hundred ps.
+proc crossing_inputs {clock} {
+  set pins {}
+  foreach register [all_registers -clock $clock -cells] {
+    if {[regexp {\.(first(\[[0-9]+\])?|receive_data\[[0-9]+\])\$} [get_full_name $register]]} {
+      lappend pins [get_pins -of_objects $register -filter "direction == input && name == D"]
+    }
+  }
+  if {![llength $pins]} {
+    error "no crossing registers clocked by $clock"
+  }
+  return $pins
+}
+
+# fabric to core: configuration word, counter read index
+set core_crossings [crossing_inputs core_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_crossings
+set_false_path -hold -from [get_clocks fabric_clk] -to $core_crossings
+
+# core to fabric: acknowledges, counter value, core ready
+set fabric_crossings [crossing_inputs fabric_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_crossings
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_crossings
+
+# reference to fabric: acknowledge, sensor code and alarm
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks ref_clk] -to $fabric_crossings
+set_false_path -hold -from [get_clocks ref_clk] -to $fabric_crossings
+
+# fabric to reference: sensor enable, trim and threshold
+set ref_crossings [crossing_inputs ref_clk]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $ref_crossings
+set_false_path -hold -from [get_clocks fabric_clk] -to $ref_crossings

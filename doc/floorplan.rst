@@ -20,7 +20,8 @@ Core size
 We size the core for 53% utilization of the routed design, counting cells and
 macros over the core area. Scan, hold buffers on the SRAM inputs and timing
 repair add 15 to 25% to the cell area after synthesis, so the size is taken
-from the scan netlist (after the flop swap at floorplan) plus 15%.
+from the scan netlist (after the flop swap at floorplan) plus 15%. The sums
+below are for ``PATHS`` = 10.
 
 .. list-table::
    :header-rows: 1
@@ -28,33 +29,36 @@ from the scan netlist (after the flop swap at floorplan) plus 15%.
    * - Item
      - Area (um2)
      - Source
-   * - Standard cells at synthesis (43,319 cells, 7,419 flops)
-     - 5,423
-     - Yosys report, SS libraries
-   * - Standard cells in the scan netlist (44,070 cells)
-     - 5,990
+   * - Standard cells at synthesis (49,944 cells, 8,611 flops)
+     - 6,312
+     - ``1_synth.odb``
+   * - Standard cells in the scan netlist (50,691 cells)
+     - 6,974
      - ``2_1_floorplan.odb``
    * - Growth to the routed design, 15%
-     - 899
+     - 1,046
      -
    * - 17 SRAMs and the sensor
      - 11,105
      - LEF sizes
    * - Total at routing
-     - 17,994
+     - 19,125
      -
    * - Core at 53%
-     - 33,950
+     - 36,085
      -
 
-A core of 145.908 x 233.55 um (2,702 sites by 865 rows, 34,077 um2) gives
-52.8% and an aspect ratio of 1.60. It was sized from a scan netlist 0.8%
-larger than this one. The die adds a margin of 1.08 um (four rows) on every
-side for the pins, so it measures 148.068 x 235.71 um. After placement the
-cells, taps and macros fill 50.6% of the core, which leaves 2.4 points for the
-clock tree, hold buffers and repair. The outline is fixed at RTL freeze. If
-the scan netlist grows by more than a few percent before then, the same sums
-give the new size.
+At a height 1.6 times the width, 36,085 um2 gives 150.2 x 240.3 um. Rounded to
+whole sites and rows, the core is 150.174 x 240.3 um (2,781 sites by 890
+rows, 36,087 um2), which gives 53.0% and an aspect ratio of 1.60. The scan
+netlist has 747 more cells than synthesis, because the floorplan step gives
+each constant input a tie cell of its own (902 ties) and its first timing
+repair removes a few buffers. The die adds a
+margin of 1.08 um (four rows) on every side for the pins, so it measures
+152.334 x 242.46 um. After placement the cells, taps and macros fill 50.5%
+of the core, which leaves 2.5 points for the clock tree, hold buffers and
+repair. The outline is fixed at RTL freeze. If the scan netlist grows by more
+than a few percent before then, the same sums give the new size.
 
 Macro rows
 ----------
@@ -89,22 +93,22 @@ each channel, with 4 um at least. For the core above this gives:
      - Width (um)
    * - each descriptor pair
      - 534
-     - 10.2
+     - 11.7
    * - free lists
      - 420
-     - 8.0
+     - 9.2
    * - release ring
      - 420
-     - 6.7
+     - 7.7
    * - retry queue
      - 75
      - 4.0
    * - parent context
      - 840
-     - 13.4
+     - 15.4
    * - sub-command table
      - 556
-     - 8.9
+     - 10.2
 
 Soft placement blockages cover the last 10 um of each channel at its mouth,
 so that the placer keeps logic out of the place where all the buses of a
@@ -170,3 +174,48 @@ sensor. Vias between M6 and M7 use a 0.078 um cut pitch and those between M8
 and M9 a 0.114 um pitch, which the rule deck needs. M8 and M9 get the
 resistance of the extraction rules in ``flow/hooks/rc.tcl``, since the
 platform gives them none.
+
+The bumps stand on a 40 um grid, VDD and VSS alternating in both directions.
+The columns sit over every other M9 strap pair, starting at the first pair,
+and the rows start 20 um above the core edge, which gives 12 bumps for each
+rail. ``flow/power_sources.py`` reads the routed database and lists one feed
+point for each bump, on the M9 strap of its net under the bump, and one for
+the VDDA bump on the middle of the sensor's M9 VDDA strap. These points are
+the sources of the drop analysis.
+
+Scan chains
+-----------
+
+The floorplan step swaps every flop for its mux-scan twin, and
+``flow/scan_stitch.tcl`` stitches the eight chains after global placement,
+when the flops have their places. The ``core_clk`` flops are cut into eight
+columns from west to east, one a chain, and each column is walked in lanes,
+south in one lane and north in the next, so that a chain starts and ends
+near the scan ports on the north edge. Within a lane the flops of one clock
+net stay together, because a hop between two branches of the tree sees their
+skew and needs hold buffers. The last chain takes the ``fabric_clk`` and
+``ref_clk`` flops in the middle of its column, so that every chain starts and
+ends on ``core_clk``, which times the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Inverts
+   * - 0 to 2
+     - 1,077
+     - yes
+   * - 3 to 7
+     - 1,076
+     - no
+
+A lockup latch (``DLLx1_ASAP7_75t_L``, named ``scan_lockup_N``) follows the
+last flop of a domain and is clocked by that domain, so the bit is held
+through the high phase while the next domain's later clock takes it. The last
+chain has three (``core_clk`` to ``fabric_clk``, ``fabric_clk`` to
+``ref_clk`` and back to ``core_clk``). No chain ends on a synchronizer's first
+stage. Every scan flop inverts from SI to QN, so a chain of n flops returns
+its input inverted when n is odd. The stitch writes the chains, in shift
+order with their latches and inversion, to ``scan_chains.json`` beside the
+placed database for the shift simulation.

@@ -41,8 +41,8 @@ export IOSM_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export IOSM_CLOCK_GATE_MIN_BITS = 8
 
 # floorplan, sized in the Floorplan document (Core size)
-export DIE_AREA = 0 0 148.068 235.71
-export CORE_AREA = 1.08 1.08 146.988 234.63
+export DIE_AREA = 0 0 152.334 242.46
+export CORE_AREA = 1.08 1.08 151.254 241.38
 export MACRO_PLACEMENT_TCL = flow/hooks/macro_place.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export PDN_TCL = flow/pdn.tcl
@@ -52,12 +52,23 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = flow/hooks/post_cts.tcl
 # Hold inside a block reads a few ps worse in flat timing of the top.
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+# The overflow over the sensor pins (flow/hooks/pre_grt.tcl) never clears,
+# so the router stops its extra iterations after 10 rather than 30.
+export PRE_GLOBAL_ROUTE_TCL = flow/hooks/pre_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# ASAP7 has no antenna rules. With the sensor overflow accepted, the global
+# routes were gone after the antenna step (EST-0005), so it is skipped there.
+export SKIP_ANTENNA_REPAIR = 1
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -10,7 +10,7 @@ IOSM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(IOSM_WORK) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-timing ci-flow check-floorplan placed-picture
+.PHONY: synth floorplan place place-timing cts groute route eco final stage-timing ci-flow check-floorplan placed-picture routed-picture
 
 # synthesis, from the RTL
 synth:
@@ -27,8 +27,38 @@ place:
 
 # timing of the placed design in both modes, at both corners
 place-timing:
-	IOSM_MODE=func IOSM_STAGE=3_place $(IOSM_FLOW) run RUN_SCRIPT=flow/placed_timing.tcl RUN_LOG_NAME_STEM=timing_place
-	IOSM_MODE=shift IOSM_STAGE=3_place $(IOSM_FLOW) run RUN_SCRIPT=flow/placed_timing.tcl RUN_LOG_NAME_STEM=timing_place_shift
+	IOSM_MODE=func IOSM_STAGE=3_place $(IOSM_FLOW) run RUN_SCRIPT=flow/stage_timing.tcl RUN_LOG_NAME_STEM=timing_place
+	IOSM_MODE=shift IOSM_STAGE=3_place $(IOSM_FLOW) run RUN_SCRIPT=flow/stage_timing.tcl RUN_LOG_NAME_STEM=timing_place_shift
+
+# clock trees, from the placed database
+cts:
+	test -f $(IOSM_RESULTS)/3_place.odb || $(MAKE) -f flow/flow.mk place
+	$(IOSM_FLOW) do-cts
+
+# global routing alone, from the clock tree database, to judge congestion
+groute:
+	test -f $(IOSM_RESULTS)/4_cts.odb || $(MAKE) -f flow/flow.mk cts
+	$(IOSM_FLOW) do-grt
+
+# detailed routing and fill cells, from the globally routed database
+route:
+	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
+	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# timing repair with extracted parasitics, on the routed database in place
+eco:
+	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# metal fill, final reports and the GDS, from the routed database
+final:
+	test -f $(IOSM_RESULTS)/5_route.odb || $(MAKE) -f flow/flow.mk route
+	$(IOSM_FLOW) do-finish do-gds
+
+# timing of any saved stage in both modes, for example IOSM_STAGE=4_cts
+IOSM_STAGE ?= 5_1_grt
+stage-timing:
+	IOSM_MODE=func IOSM_STAGE=$(IOSM_STAGE) $(IOSM_FLOW) run RUN_SCRIPT=flow/stage_timing.tcl RUN_LOG_NAME_STEM=timing_$(IOSM_STAGE)
+	IOSM_MODE=shift IOSM_STAGE=$(IOSM_STAGE) $(IOSM_FLOW) run RUN_SCRIPT=flow/stage_timing.tcl RUN_LOG_NAME_STEM=timing_$(IOSM_STAGE)_shift
 
 # Landing checks: the flow through global placement, then the constraints
 # of both modes, legal placement, connected supplies and the floorplan.
@@ -52,3 +82,9 @@ placed-picture:
 	echo 'read_db $(IOSM_RESULTS)/3_place.odb; write_def $(IOSM_RESULTS)/3_place.def' > $(IOSM_WORK)/write_def.tcl
 	openroad -no_splash -exit $(IOSM_WORK)/write_def.tcl
 	klayout -zz -r flow/picture.py -rd layout=$(IOSM_RESULTS)/3_place.def -rd lefs="$(IOSM_LEFS)" -rd png=runs/placed.png
+
+# picture of the routed design, signal layers M3 to M7 over the cells
+routed-picture:
+	echo 'read_db $(IOSM_RESULTS)/6_final.odb; write_def $(IOSM_RESULTS)/6_final_picture.def' > $(IOSM_WORK)/write_def.tcl
+	openroad -no_splash -exit $(IOSM_WORK)/write_def.tcl
+	klayout -zz -r flow/picture.py -rd layout=$(IOSM_RESULTS)/6_final_picture.def -rd lefs="$(IOSM_LEFS)" -rd png=runs/routed.png -rd wires=1

@@ -1,6 +1,6 @@
-"""Picture of a placed iosm layout, drawn by KLayout from its DEF and LEFs.
+"""Picture of a placed or routed iosm layout, drawn by KLayout from its DEF and LEFs.
 
-klayout -zz -r flow/picture.py -rd layout=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png
+klayout -zz -r flow/picture.py -rd layout=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd wires=1]
 
 LEF paths must be absolute, because KLayout reads them from the DEF's folder.
 """
@@ -51,6 +51,15 @@ styles = {
     (20, 4): (0xc01818, 0xc01818, 9),
     (1003, 0): (0x000000, 0xffffff, 1),
 }
+# signal layers of a routed layout, as the LEF/DEF reader numbers them
+if globals().get("wires"):
+    styles.update({
+        (16, 0): (0xb0c8b0, 0xb0c8b0, 0),
+        (18, 0): (0x70a070, 0x70a070, 0),
+        (20, 0): (0xd0a040, 0xd0a040, 0),
+        (22, 0): (0xa060c0, 0xa060c0, 0),
+        (24, 0): (0x4080c0, 0x4080c0, 0),
+    })
 shown = view.cellview(0).layout()
 for layer in view.each_layer():
     info = shown.get_info(layer.layer_index())

@@ -57,6 +57,14 @@ foreach inst [$block getInsts] {
   incr opened
 }
 
+# constraints on the new flops
+# The crossing exceptions named pins of the flops just replaced, and without
+# them they would read as false paths and maximum delays from a whole clock.
+# They are dropped and the constraints read again, so that the stage SDC that
+# the later steps load names the scan flops.
+unset_path_exceptions -setup -hold -from [all_clocks]
+read_sdc $::env(IOSM_SDC)
+
 # no plain flop may stay
 set plain {}
 foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@ the floorplan document) at 145.908 x 233.55 um. This run took the RTL with
 the table clock request connected through ``make -f flow/flow.mk ci-flow``
 (synthesis, floorplan, global placement and the landing checks, 8 min 8 s on
 8 threads) and then the flow's resize and detailed placement (58 s). Timing
-was read by ``flow/placed_timing.tcl`` with the functional constraints as
+was read by ``flow/placed_timing.tcl`` (since replaced by ``flow/stage_timing.tcl``) with the functional constraints as
 sign-off reads them, placement parasitics and ideal clocks.
 
 .. code-block:: text

@@ -4,3 +4,9 @@ second RTL snapshot,placement,86.4,0,-41.0,0.31% of tiles (placer estimate),,608
 final outline,synthesis,,,,,,5423,88f2658
 final outline,global placement,,,,0.29% of tiles (placer estimate),,,88f2658
 final outline,placement,46.6,0,-33.0,0 (global route trial),,5942,88f2658
+ten paths,synthesis,,,,,,6312,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths first stitching,placement,-664.9,-865.8,-73.7,0.37% of tiles (placer estimate),,,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths,placement,56.7,0,-73.3,0.37% of tiles (placer estimate),,6904,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths first tree,clock tree,-97.6,-102.5,-143.1,,,,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths,clock tree,6.9,0,8.2,,,7519,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths,global route,-0.9,-0.9,8.6,4 (sensor pin bars),,7538,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)

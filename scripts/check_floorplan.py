@@ -20,6 +20,9 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SRAMS = ["fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"]
 SENSOR = "thermal_sensor"
 CONTEXT_WORD = "contexts."
+CHAINS = 8
+LOCKUP_PREFIX = "DLL"
+FIRST_STAGE = re.compile(r"\.first(\[[0-9]+\])?(\$|$)")
 
 EDGES = {
     "west": ["host_"],
@@ -180,7 +183,7 @@ def main(layout, config_path):
 
     # scan
     flops = [i for i in insts if i.getMaster().isSequential() and not i.getMaster().isBlock()
-             and not i.getMaster().getName().startswith("ICG")]
+             and not i.getMaster().getName().startswith("ICG") and not i.getMaster().getName().startswith(LOCKUP_PREFIX)]
     plain = [i.getName() for i in flops if not i.getMaster().getName().startswith("SDF")]
     check(flops and not plain, f"{len(flops)} flops, all mux-scan ({len(plain)} plain)")
     sources = {}
@@ -191,6 +194,27 @@ def main(layout, config_path):
     tied = [i.getName() for i in gates
             if source_port(i.findITerm("SE").getNet(), sources) not in ("scan_en", "scan_mode")]
     check(not tied, f"{len(gates)} clock gates opened by scan_en or scan_mode ({len(tied)} not)")
+
+    # scan chains
+    traced = trace_chains(block)
+    if traced is None:
+        check(False, f"{CHAINS} scan chains from scan_in[i] to scan_out[i]")
+    else:
+        chained = [cell[0] for chain in traced for cell in chain if cell[1] == "flop"]
+        lengths = [sum(1 for cell in chain if cell[1] == "flop") for chain in traced]
+        check(sorted(chained) == sorted(i.getName() for i in flops if i.getMaster().getName().startswith("SDF")),
+              f"every scan flop on exactly one chain, lengths {', '.join(map(str, lengths))}")
+        check(max(lengths) - min(lengths) <= 1, "chain lengths balanced within one flop")
+        unlocked = []
+        for index, chain in enumerate(traced):
+            for before, after in zip(chain, chain[1:]):
+                if before[1] == "flop" and after[1] == "flop" and before[2] != after[2]:
+                    unlocked.append(f"chain {index} at {after[0]}")
+                if before[1] == "lockup" and after[1] == "flop" and before[2] == after[2]:
+                    unlocked.append(f"chain {index} lockup {before[0]} inside {after[2]}")
+        check(not unlocked, "a lockup latch at every change of clock domain" + listed(unlocked))
+        ends = [chain[-1][0] for chain in traced if chain and FIRST_STAGE.search(chain[-1][0])]
+        check(not ends, "no chain ends on a synchronizer's first stage" + listed(ends))
 
     # flow settings
     if config_path:
@@ -238,6 +262,82 @@ def source_port(net, known):
     for name in trail:
         known[name] = found
     return found
+
+
+def clock_port(net, known):
+    """The clock port behind a clock pin, through buffers and clock gates."""
+    trail = []
+    while net is not None and net.getName() not in known:
+        trail.append(net.getName())
+        terms = list(net.getBTerms())
+        if terms:
+            known[net.getName()] = terms[0].getName()
+            break
+        driver = net.getFirstOutput()
+        master = driver.getInst().getMaster().getName() if driver else ""
+        if master.startswith("ICG"):
+            net = driver.getInst().findITerm("CLK").getNet()
+        elif master.startswith(("BUF", "CKINV", "HB")):
+            net = driver.getInst().findITerm("A").getNet()
+        else:
+            known[net.getName()] = None
+            break
+    found = known.get(net.getName()) if net is not None else None
+    for name in trail:
+        known[name] = found
+    return found
+
+
+def scan_loads(net):
+    """Scan inputs, lockup latches and scan outputs reached from a net through buffers."""
+    found = []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for term in current.getBTerms():
+            if term.getIoType() == "OUTPUT":
+                found.append(("port", term.getName()))
+        for term in current.getITerms():
+            if term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            pin = term.getMTerm().getName()
+            if master.startswith("SDF") and pin == "SI":
+                found.append(("flop", inst))
+            elif master.startswith(LOCKUP_PREFIX) and pin == "D":
+                found.append(("lockup", inst))
+            elif master.startswith(("BUF", "HB")) and inst.findITerm("Y").getNet() is not None:
+                pending.append(inst.findITerm("Y").getNet())
+    return found
+
+
+def trace_chains(block):
+    """Each chain as (name, kind, clock) from scan_in[i] to scan_out[i], or None if one breaks."""
+    clocks = {}
+    chains = []
+    for index in range(CHAINS):
+        port = block.findBTerm(f"scan_in[{index}]")
+        if port is None:
+            return None
+        net = port.getNet()
+        chain = []
+        while True:
+            loads = scan_loads(net) if net is not None else []
+            if len(loads) != 1:
+                return None
+            kind, target = loads[0]
+            if kind == "port":
+                if target != f"scan_out[{index}]":
+                    return None
+                break
+            if len(chain) > len(block.getInsts()):
+                return None
+            clock = clock_port(target.findITerm("CLK").getNet(), clocks)
+            chain.append((target.getName(), kind, clock))
+            net = target.findITerm("QN" if kind == "flop" else "Q").getNet()
+        chains.append(chain)
+    return chains
 
 
 def contains(outer, inner):
