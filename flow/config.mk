@@ -25,7 +25,7 @@ IOSM_RAM_LIBS = $(foreach ram,$(IOSM_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export ADDITIONAL_LIBS = $(IOSM_RAM_LIBS) macros/thermal_sensor_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IOSM_RAM_LIBS) macros/thermal_sensor_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IOSM_RAM_LIBS) macros/thermal_sensor_ff.lib
-export GDS_ALLOW_EMPTY = fake.* thermal_sensor
+export GDS_ALLOW_EMPTY = (fake.*|thermal_sensor)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

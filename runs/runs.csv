@@ -10,3 +10,4 @@ ten paths,placement,56.7,0,-73.3,0.37% of tiles (placer estimate),,6904,a2ca176 
 ten paths first tree,clock tree,-97.6,-102.5,-143.1,,,,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
 ten paths,clock tree,6.9,0,8.2,,,7519,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
 ten paths,global route,-0.9,-0.9,8.6,4 (sensor pin bars),,7538,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+ten paths,detailed route,15.1,0,-14.9,0 (detailed route),2,7537,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)

@@ -8,15 +8,15 @@ failure, and returns one completion per parent in submission order. It is one
 flat ASAP7 block, `iosm`, at 850 MHz at SS, with about 50,000 cells, 17 SRAM
 macros and a thermal sensor. The DPU carries two instances.
 
-<img src="runs/placed.png" alt="placed design" width="240">
+<img src="runs/routed.png" alt="routed design" width="240">
 
 The design is **not signed off**. The RTL, testbench and models are complete
-and pass their checks, and the design is placed, clock-tree built and
-globally routed at full size on its floorplan. Detailed routing, the GDS and
-the whole `signoff` run have not been completed, so the layout, timing and
-deck checks have not been judged. RTL freeze is not declared: the routed
-database was built from the RTL before the hand-back fix of commit 0902ff2,
-and the unit clock-gate enables are the next timing fix.
+and pass their checks. A first full pass took the design at full size to a
+routed GDS (`runs/10_detailed_route.rst`): setup is met in both modes at both
+corners, and the sign-off groups were run one at a time on it. The misses
+are listed in `signoff/pending`, one row each. RTL freeze is not declared:
+the routed database was built from the RTL before the hand-back fix of
+commit 0902ff2, and the flow must run again from synthesis.
 
 ## Targets
 
@@ -29,14 +29,19 @@ and the unit clock-gate enables are the next timing fix.
 | First sub-command | at most 7 cycles | 4 | bench `test=latency` (4eac926) | met on RTL |
 | Release | at most 8 cycles | 7 | bench `test=latency` (4eac926) | met on RTL |
 | Bench, coverage, mutants | `signoff` function checks | PASS; lines 98.98%, branches 96.92%; mutants 27 of 30 and 20 of 20 | `make function` (4eac926) | met |
-| Core clock at SS | 850 MHz (1.176 ns) | setup WNS +6.9 ps after the clock tree, -0.9 ps at global route | `runs/08_clock_tree.rst`, `runs/09_global_route.rst` (a2ca176, 10 paths) | open: not routed |
-| Hold | no negative slack | +8.6 ps at FF at global route | `runs/09_global_route.rst` | open: not routed |
-| Outline | 1.6 times taller than wide at 53% | core 150.174 x 240.3 um, 52.3% at global route | `doc/floorplan.rst`, `runs/09_global_route.rst` | open: routed figure not measured |
-| SLVT share | at most 32% | 4.2% after the clock tree | `scripts/vt_share.py` on `4_cts` | estimate, final open |
+| Core clock at SS | 850 MHz (1.176 ns) | routed, extracted: setup WNS +15.1 ps func at SS, +281.7 ps at FF; shift +792 ps | `signoff --only timing` on `6_final`, `runs/10_detailed_route.rst` (a2ca176, 10 paths) | met on the first routed pass |
+| Hold | no negative slack | -14.9 ps at SS, -12.4 ps at FF (`sub_credit[9]`), 33 endpoints at FF | same | open |
+| Slew | Liberty and SDC limits | 27 pins over at SS, worst 0.335 ns against 0.32 | same | open |
+| Routing | no router marker, open or short | 2 M4 spacing markers at the stacked table macros, no open or short | `signoff --only layout` | open |
+| Outline | 1.6 times taller than wide at 53% | core 150.174 x 240.3 um, 52.3% routed | `doc/floorplan.rst`, `scripts/utilization.py` on `6_final` | met |
+| SLVT share | at most 32% | 4.2% routed | `scripts/vt_share.py` on `6_final` | met |
+| Scan | 8 balanced chains | 8 chains of 1,076 and 1,077 flops shift | `scripts/scan_shift_sim.py` on `6_final` | met |
+| LVS, grid, placement, macros | `signoff` | pass | `signoff --only layout`, `--only decks` | met |
 | Idle power | under 15% of full load | 7.4% on the clock-tree database with placement parasitics | `scripts/power_ratio.py` on `4_cts` | estimate, final open |
 | Sensor pins | setup and hold at both corners | worst hold slack +15 ps at FF, placement parasitics | `scripts/sensor_pins.py` on `4_cts` | estimate, final open |
 | Static IR drop | 2% per rail | not run | | open |
-| DRC, LVS, routing, antennas | `signoff` | not run | | open |
+| DRC | `signoff` | not finished in this pass | | open |
+| Power, IR, equivalence, crossings | `signoff` | not judged: Yosys rejects the final netlist (`scan_lockup_N` names) | | open |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
