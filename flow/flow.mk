@@ -53,6 +53,7 @@ eco:
 final:
 	test -f $(IOSM_RESULTS)/5_route.odb || $(MAKE) -f flow/flow.mk route
 	$(IOSM_FLOW) do-finish do-gds
+	IOSM_ECO_ODB=$(IOSM_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl
 
 # timing of any saved stage in both modes, for example IOSM_STAGE=4_cts
 IOSM_STAGE ?= 5_1_grt

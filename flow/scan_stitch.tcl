@@ -185,7 +185,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      # A net named like its cell is refused by Yosys in the written netlist.
+      set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
       [$latch findITerm Q] connect $net
       lappend cells [list [$latch getName] lockup [lindex $previous 1]]
       incr lockups

@@ -54,19 +54,27 @@ with extracted parasitics.
      - 3 nets without parasitics, ``scan_lockup_0`` to ``2``
    * - routing
      - 2 markers (M4 spacing above), no open or short
-   * - placement, grid, macros, LVS, corners, size
+   * - placement, grid, macros, DRC, LVS, corners, size
      - pass
    * - utilization
      - 52.3% of the core
-   * - power, IR drop, equivalence, RTL, structure, crossings
-     - not judged: Yosys rejects the final netlist, see below
+   * - equivalence (after the rename below)
+     - pass
+   * - structure, crossings (after the rename)
+     - 317 constant outputs and 413 unread inputs not yet listed, 169
+       crossings with no entry
+   * - power, IR drop, RTL match
+     - not judged on the first database (see below), not finished after the
+       rename
 
 The scan stitch gives each lockup latch and its output net the same name
 (``scan_lockup_N``). OpenROAD writes such a netlist, but Yosys refuses it
 (``Cannot add cell \scan_lockup_0 because a signal with the same name was
 already created``), so every check that reads the final netlist stopped, and
-the three nets lost their parasitics. Renaming the output nets in
-``flow/scan_stitch.tcl`` is the fix for the next run.
+the three nets lost their parasitics. The stitch now names the output nets
+``scan_lockup_N_q``, and ``flow/eco_names.tcl`` (now the last step of
+``make -f flow/flow.mk final``) renamed them on this database, with no wire
+or cell moved. After it the parasitics pass and equivalence passes.
 
 The layout also predates the hand-back fix of commit 0902ff2, so it cannot
 pass the RTL and gate-level checks until the flow is run again from

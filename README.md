@@ -40,8 +40,10 @@ commit 0902ff2, and the flow must run again from synthesis.
 | Idle power | under 15% of full load | 7.4% on the clock-tree database with placement parasitics | `scripts/power_ratio.py` on `4_cts` | estimate, final open |
 | Sensor pins | setup and hold at both corners | worst hold slack +15 ps at FF, placement parasitics | `scripts/sensor_pins.py` on `4_cts` | estimate, final open |
 | Static IR drop | 2% per rail | not run | | open |
-| DRC | `signoff` | not finished in this pass | | open |
-| Power, IR, equivalence, crossings | `signoff` | not judged: Yosys rejects the final netlist (`scan_lockup_N` names) | | open |
+| DRC | `signoff` (the flow's KLayout deck) | pass | `signoff --only decks` on `6_final` | met |
+| Equivalence | final netlist against `files.synth` | pass, after the net rename ECO (`flow/eco_names.tcl`) | `signoff --only logic` | met |
+| Structure, crossings | `signoff` | 317 constant outputs and 413 unread inputs not yet listed; 169 crossings with no entry | `signoff --only logic` | open |
+| Power, IR, RTL match | `signoff` | not finished in this pass | | open |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
