@@ -39,11 +39,12 @@ commit 0902ff2, and the flow must run again from synthesis.
 | LVS, grid, placement, macros | `signoff` | pass | `signoff --only layout`, `--only decks` | met |
 | Idle power | under 15% of full load | 7.4% on the clock-tree database with placement parasitics | `scripts/power_ratio.py` on `4_cts` | estimate, final open |
 | Sensor pins | setup and hold at both corners | worst hold slack +15 ps at FF, placement parasitics | `scripts/sensor_pins.py` on `4_cts` | estimate, final open |
-| Static IR drop | 2% per rail | not run | | open |
+| Static IR drop | 2% per rail | VSS 11.4%, VDD 8.6% (estimate: SRAMs at 1.5 mW each) | `signoff --only power,ir` on `6_final` | open |
 | DRC | `signoff` (the flow's KLayout deck) | pass | `signoff --only decks` on `6_final` | met |
 | Equivalence | final netlist against `files.synth` | pass, after the net rename ECO (`flow/eco_names.tcl`) | `signoff --only logic` | met |
 | Structure, crossings | `signoff` | 317 constant outputs and 413 unread inputs not yet listed; 169 crossings with no entry | `signoff --only logic` | open |
-| Power, IR, RTL match | `signoff` | not finished in this pass | | open |
+| Power | `signoff` workload at TT | 63.6 mW, of it 50.8 mW in macros (estimate) | `signoff --only power` on `6_final` | figure only |
+| RTL match | `signoff` | 2,158 registers differ: the layout predates 0902ff2 | `signoff --only logic` | open |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
