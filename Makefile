@@ -5,7 +5,7 @@ PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 
 .PHONY: all ci function early cases xprop model views signoff
 
-all: place check-floorplan
+all: views
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -62,8 +62,11 @@ $(FINAL).odb:
 # Whole sign-off from the committed files: the flow to GDS, the views, the
 # signoff command and our own checks. Both judgements run, and the target
 # fails if either does.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: views
 	status=0; \
-	$(SIGNOFF) -j 12 --out build/signoff/iosm || status=1; \
+	$(SIGNOFF) -j 12 --out build/signoff/iosm $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks || status=1; \
 	exit $$status

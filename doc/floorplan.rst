@@ -163,25 +163,31 @@ Power grid
 ----------
 
 ``flow/pdn.tcl`` builds M1 and M2 rails, an M5 and M6 mesh at 5.4 um over the
-core and the SRAMs (which join it from their M4 supply pins), and VDD and VSS
-strap pairs on M7, M8 and M9 at a 20 um pitch, under the 40 um bump array.
-Signals route on M1 to M7. The M7 and M9 pairs are offset so that the sensor
-lies in the gap between two pairs. Over the sensor, its own grid carries VDDA
-and VSS from its M6 pins up to M9, and the M9 VDDA straps are the block pin
-where the VDDA bump lands. VSS of the sensor also meets a core M6 strap that
-crosses it. The first M8 pair starts 14 um above the core edge, clear of the
-sensor. Vias between M6 and M7 use a 0.078 um cut pitch and those between M8
-and M9 a 0.114 um pitch, which the rule deck needs. M8 and M9 get the
-resistance of the extraction rules in ``flow/hooks/rc.tcl``, since the
-platform gives them none.
+core and the SRAMs (which join it from their M4 supply pins), VDD and VSS
+strap pairs on M7 every 10 um, and M8 and M9 nearly solid. Signals route on
+M1 to M7. On M8 and M9 the straps are 2 um wide, the layer's width limit,
+and 1 um apart, the spacing for wide metal, so each net has a third of the
+layer. The top two layers are thin (0.4 ohm a square) and a bump feeds M9
+only under its pad, so a sparse strap pattern there loses most of the 2%
+budget before the current reaches M7 (``runs/11_power_grid.rst``).
 
-The bumps stand on a 40 um grid, VDD and VSS alternating in both directions.
-The columns sit over every other M9 strap pair, starting at the first pair,
-and the rows start 20 um above the core edge, which gives 12 bumps for each
-rail. ``flow/power_sources.py`` reads the routed database and lists one feed
-point for each bump, on the M9 strap of its net under the bump, and one for
-the VDDA bump on the middle of the sensor's M9 VDDA strap. These points are
-the sources of the drop analysis.
+Over the sensor, its own grid carries VDDA and VSS from its M6 pins up to
+M9, and the M9 VDDA straps are the block pin where the VDDA bump lands. The
+sensor's grid keeps a 1 um halo, so that the core's straps come close enough
+to carry the sensor's VSS, which has no bump of its own. Vias between M6 and
+M7 use a 0.078 um cut pitch and those between M8 and M9 a 0.114 um pitch,
+which the rule deck needs. M8 and M9 get the resistance of the extraction
+rules in ``flow/hooks/rc.tcl``, since the platform gives them none.
+
+We assume flip-chip bumps on a 40 um grid with 16 um landing pads. The grid
+is placed so that one site stands over the middle of the sensor, which is
+the VDDA bump, and VDD and VSS alternate on the other sites in both
+directions. That gives 4 columns and 6 rows inside the core, with 12 VDD and
+11 VSS bumps. ``flow/power_sources.py`` reads the routed database and lists,
+for each bump, the points that tile the overlap of its pad with the M9
+straps of its net, one strap width apart. These points are the sources of
+the drop analysis. The DPU top must place its bump array to match, or
+repeat the drop analysis with its own.
 
 Scan chains
 -----------

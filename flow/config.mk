@@ -58,8 +58,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = flow/hooks/post_cts.tcl
-# Hold inside a block reads a few ps worse in flat timing of the top.
+# Hold inside a block reads a few ps worse in flat timing of the top. A
+# margin of 20 ps took 9,733 hold buffers at the tree against 2,964 for
+# 10 ps, so the few misses that routing adds are left to flow/eco.tcl.
 export HOLD_SLACK_MARGIN = 10
+# The first routed pass ended 5% over the slew limit on long scan nets.
+export SLEW_MARGIN = 10
 
 # routing
 # The overflow over the sensor pins (flow/hooks/pre_grt.tcl) never clears,

@@ -17,6 +17,7 @@ SENSOR_CLEARANCE = 1.0
 MOUTH_DEPTH = 10.0
 PIN_LENGTH = 0.2
 CORNER_KEEP = 3.0
+STACK_GAP = 0.54
 
 DESCRIPTOR = "fakeram_256x128"
 SUB_TABLE = "fakeram_256x64"
@@ -47,6 +48,7 @@ class Floorplan:
                     die.xMax() / self.dbu, die.yMax() / self.dbu]
         self.commands = []
         self.placed = []
+        self.keepouts = []
 
     def size(self, inst):
         master = inst.getMaster()
@@ -153,16 +155,16 @@ class Floorplan:
     def stack_pair(self, left, right, x, channel):
         """Columns of macros stacked up from the south edge, facing a shared channel."""
         width = self.size(left[0])[0]
-        y = 0.0
-        for inst in left:
-            self.place(inst, x, y, "MY")
-            y += self.size(inst)[1]
-        top = y
-        y = 0.0
-        for inst in right:
-            self.place(inst, x + width + channel, y, "R0")
-            y += self.size(inst)[1]
-        mouth = min(top, y)
+        tops = []
+        for column, orient, insts in ((x, "MY", left), (x + width + channel, "R0", right)):
+            y = 0.0
+            for inst in insts:
+                if y > 0.0:
+                    self.stack_gap(column, y, width)
+                    y += STACK_GAP
+                y = self.place(inst, column, y, orient)[1] - self.y0 + self.size(inst)[1]
+            tops.append(y)
+        mouth = min(tops)
         self.soft_blockage(x + width, mouth - MOUTH_DEPTH, x + width + channel, mouth)
 
     def sensor_keepout(self, x, y, width, height):
@@ -172,31 +174,40 @@ class Floorplan:
         x2 = min(self.die[2], x + width + SENSOR_HALO)
         y2 = min(self.die[3], y + height + SENSOR_HALO)
         self.commands.append(f"create_blockage -region {{{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}")
-        self.cut_rows(*(round(v * self.dbu) for v in (x1, y1, x2, y2)))
+        self.keepouts.append(tuple(round(v * self.dbu) for v in (x1, y1, x2, y2)))
         for level in range(1, 6):
             self.commands.append(
                 f"odb::dbObstruction_create $block [$tech findLayer M{level}] "
                 + " ".join(str(round(v * self.dbu)) for v in (x1, y1, x2, y2)))
 
-    def cut_rows(self, x1, y1, x2, y2):
-        """Rows end at the keep-out, so that taps and end caps stay out of it."""
+    def stack_gap(self, x, y, width):
+        """Stacked macros stand apart, so that a wire onto the lowest pin of the
+        upper one keeps its spacing to the obstruction of the lower one."""
+        box = (self.x0 + x, self.y0 + y, self.x0 + x + width, self.y0 + y + STACK_GAP)
+        self.commands.append("create_blockage -region {" + " ".join(f"{v:.3f}" for v in box) + "}")
+        self.keepouts.append(tuple(round(v * self.dbu) for v in box))
+
+    def cut_rows(self):
+        """Rows end at every keep-out, so that taps and end caps stay out of it."""
         cut = []
         pieces = []
         for row in self.block.getRows():
             box = row.getBBox()
-            if box.xMax() <= x1 or box.xMin() >= x2 or box.yMax() <= y1 or box.yMin() >= y2:
+            step = row.getSpacing()
+            holes = sorted((x1, x2) for x1, y1, x2, y2 in self.keepouts
+                           if box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2)
+            if not holes:
                 continue
             cut.append(row.getName())
-            step = row.getSpacing()
             site = row.getSite()
             site_query = f"[[[ord::get_db] findLib {site.getLib().getName()}] findSite {site.getName()}]"
-            west = (x1 - box.xMin()) // step
-            east_start = box.xMin() + -(-(x2 - box.xMin()) // step) * step
-            east = (box.xMax() - east_start) // step
-            for side, start, count in (("west", box.xMin(), west), ("east", east_start, east)):
+            start = box.xMin()
+            for index, (x1, x2) in enumerate(holes + [(box.xMax(), box.xMax())]):
+                count = (x1 - start) // step
                 if count > 0:
-                    pieces.append(f"odb::dbRow_create $block {row.getName()}_{side} {site_query} "
+                    pieces.append(f"odb::dbRow_create $block {row.getName()}_{index} {site_query} "
                                   f"{start} {box.yMin()} {row.getOrient()} HORIZONTAL {count} {step}")
+                start = max(start, box.xMin() + -(-(x2 - box.xMin()) // step) * step)
         self.commands.append("foreach row [$block getRows] {")
         self.commands.append(f"  if {{[$row getName] in {{{' '.join(cut)}}}}} {{ odb::dbRow_destroy $row }}")
         self.commands.append("}")
@@ -266,6 +277,7 @@ def main(layout, output):
 
     plan.north_row([descriptors[0:2], descriptors[2:4], free_lists])
     plan.south_row(rings, retries[0], sensors[0], contexts, tables)
+    plan.cut_rows()
 
     # pins: host west, transport east, fabric side north, core clock south
     west = [plan.ports("host_sqe_valid", "host_sqe_ready", "host_sqe_qid", "host_sqe_data"),

@@ -40,10 +40,12 @@ groute:
 	test -f $(IOSM_RESULTS)/4_cts.odb || $(MAKE) -f flow/flow.mk cts
 	$(IOSM_FLOW) do-grt
 
-# detailed routing and fill cells, from the globally routed database
+# detailed routing and fill cells, from the globally routed database, then
+# the repair of the last hold and slew misses on the routed database
 route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f flow/flow.mk eco
 
 # timing repair with extracted parasitics, on the routed database in place
 eco:

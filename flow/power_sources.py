@@ -8,19 +8,36 @@ import sys
 import odb
 
 BUMP_PITCH = 40.0
+PAD = 16.0
 LAYER = "M9"
 
 
 def straps(block, name, dbu):
-    """Middle x and y span of each M9 strap of a net."""
+    """Boxes of the M9 straps of a net."""
     found = []
-    net = block.findNet(name)
-    for swire in net.getSWires():
+    for swire in block.findNet(name).getSWires():
         for shape in swire.getWires():
             if shape.isVia() or shape.getTechLayer().getName() != LAYER:
                 continue
-            found.append(((shape.xMin() + shape.xMax()) / 2 / dbu, shape.yMin() / dbu, shape.yMax() / dbu))
-    return sorted(found)
+            found.append(tuple(v / dbu for v in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return found
+
+
+def landing(boxes, x, y):
+    """Points that tile the overlap of a pad at x, y with the straps, one a strap width apart."""
+    points = []
+    for x0, y0, x1, y1 in boxes:
+        left, right = max(x0, x - PAD / 2), min(x1, x + PAD / 2)
+        bottom, top = max(y0, y - PAD / 2), min(y1, y + PAD / 2)
+        width = x1 - x0
+        if right - left < width or top - bottom < width:
+            continue
+        middle = (x0 + x1) / 2
+        step = bottom + width / 2
+        while step <= top - width / 2 + 1e-6:
+            points.append((middle, step))
+            step += width
+    return points
 
 
 def main(layout):
@@ -30,28 +47,34 @@ def main(layout):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     x0, y0, x1, y1 = (v / dbu for v in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    sensor = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "thermal_sensor")
+    box = sensor.getBBox()
+    sensor_x = (box.xMin() + box.xMax()) / 2 / dbu
+    sensor_y = (box.yMin() + box.yMax()) / 2 / dbu
+
+    # The bump array has a site over the sensor, which is the VDDA bump.
+    # VDD and VSS alternate on the other sites along rows and columns.
     rails = {net: straps(block, net, dbu) for net in ("VDD", "VSS", "VDDA")}
-
-    # The bump columns stand over every other VDD and VSS strap pair, and the
-    # rows start half a pitch inside the core. The nets alternate along both.
-    pairs = [x for x, _, _ in rails["VDD"]]
-    columns = pairs[::2]
-    sources = {"VDD": [], "VSS": []}
-    for column, x in enumerate(columns):
-        y = y0 + BUMP_PITCH / 2
+    sources = {"VDD": [], "VSS": [], "VDDA": []}
+    first_column = -int((sensor_x - x0) // BUMP_PITCH)
+    column = first_column
+    while sensor_x + column * BUMP_PITCH < x1:
+        x = sensor_x + column * BUMP_PITCH
         row = 0
-        while y < y1:
-            net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            strap = min(rails[net], key=lambda s: abs(s[0] - x) + (0 if s[1] <= y <= s[2] else 1e6))
-            sources[net].append((strap[0], y))
-            y += BUMP_PITCH
+        while sensor_y + row * BUMP_PITCH < y1:
+            y = sensor_y + row * BUMP_PITCH
+            if column == 0 and row == 0:
+                net = "VDDA"
+            else:
+                net = "VDD" if (column + row) % 2 else "VSS"
+            sources[net].extend(landing(rails[net], x, y))
             row += 1
+        column += 1
 
-    # VDDA lands on the middle of its own straps over the sensor
-    vdda = rails["VDDA"]
-    middle_x = sum(x for x, _, _ in vdda) / len(vdda)
-    strap = min(vdda, key=lambda s: abs(s[0] - middle_x))
-    sources["VDDA"] = [(strap[0], (strap[1] + strap[2]) / 2)]
+    # VDDA straps are shorter than a strap width is wide apart, so each
+    # gets its middle point.
+    if not sources["VDDA"]:
+        sources["VDDA"] = [((a + c) / 2, (b + d) / 2) for a, b, c, d in rails["VDDA"]]
 
     print("[power]")
     for net, points in sources.items():

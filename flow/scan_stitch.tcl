@@ -165,6 +165,7 @@ proc scan_in_net {block chain} {
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockups 0
 set record {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -201,14 +202,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # tail to scan_out
+  # Where global placement left the port on its tie cell, unbuffered, the
+  # tie gives way to a buffer of our own beside the port.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set end [$port getNet]
   set driver [$end getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set end_pin [[$driver getInst] findITerm A]
-  } else {
-    set end_pin $port
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - [$port_buffer_master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $end
+    set driver [$buffer findITerm Y]
   }
+  set end_pin [[$driver getInst] findITerm A]
   set old [$end_pin getNet]
   $end_pin disconnect
   $end_pin connect $net
