@@ -21,7 +21,7 @@ We size the core for 53% utilization of the routed design, counting cells and
 macros over the core area. Scan, hold buffers on the SRAM inputs and timing
 repair add 15 to 25% to the cell area after synthesis, so the size is taken
 from the scan netlist (after the flop swap at floorplan) plus 15%. The sums
-below are for ``PATHS`` = 10.
+below are for ``PATHS`` = 10 and the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -29,36 +29,36 @@ below are for ``PATHS`` = 10.
    * - Item
      - Area (um2)
      - Source
-   * - Standard cells at synthesis (49,944 cells, 8,611 flops)
-     - 6,312
+   * - Standard cells at synthesis (49,623 cells, 8,616 flops)
+     - 6,281
      - ``1_synth.odb``
-   * - Standard cells in the scan netlist (50,691 cells)
-     - 6,974
+   * - Standard cells in the scan netlist (50,370 cells)
+     - 6,942
      - ``2_1_floorplan.odb``
    * - Growth to the routed design, 15%
-     - 1,046
+     - 1,041
      -
    * - 17 SRAMs and the sensor
      - 11,105
      - LEF sizes
    * - Total at routing
-     - 19,125
+     - 19,088
      -
    * - Core at 53%
-     - 36,085
+     - 36,015
      -
 
-At a height 1.6 times the width, 36,085 um2 gives 150.2 x 240.3 um. Rounded to
-whole sites and rows, the core is 150.174 x 240.3 um (2,781 sites by 890
-rows, 36,087 um2), which gives 53.0% and an aspect ratio of 1.60. The scan
-netlist has 747 more cells than synthesis, because the floorplan step gives
-each constant input a tie cell of its own (902 ties) and its first timing
-repair removes a few buffers. The die adds a
-margin of 1.08 um (four rows) on every side for the pins, so it measures
-152.334 x 242.46 um. After placement the cells, taps and macros fill 50.5%
-of the core, which leaves 2.5 points for the clock tree, hold buffers and
-repair. The outline is fixed at RTL freeze. If the scan netlist grows by more
-than a few percent before then, the same sums give the new size.
+At a height 1.6 times the width, 36,015 um2 gives 150.0 x 240.1 um. The
+core was fixed from an earlier RTL snapshot, whose sums gave 36,085 um2, at
+150.174 x 240.3 um (2,781 sites by 890 rows, 36,087 um2). That is 0.2%
+more than the frozen RTL needs, so the outline stays: 53.0% at an aspect
+ratio of 1.60. The scan netlist has 747 more cells than synthesis, because
+the floorplan step gives each constant input a tie cell of its own. The die
+adds a margin of 1.08 um (four rows) on every side for the pins, so it
+measures 152.334 x 242.46 um (36,935 um2). After placement the cells, taps
+and macros fill 50.4% of the core and 52.0% after the clock tree and its
+hold repair, which leaves a point for the repair at routing. The routed
+figure is in the README.
 
 Macro rows
 ----------

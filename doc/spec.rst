@@ -548,6 +548,21 @@ synchronizer's first stage. The sensor's enable and trim are driven, and its
 code and valid captured, by scan flops. ``scan_out`` is 0 until the chains are
 stitched.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0902ff2, the last change under ``rtl/``. The
+first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
+``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
+in the layout, the power grid and the sign-off entries. From here on, an
+RTL change needs a reason from a report, a review or a failing test, and
+the run record that gives it.
+
+The outline is fixed with the RTL. At 53% utilization and a height 1.6
+times the width, the measured areas of the scan netlist and the macros
+give a core of 150.174 x 240.3 um and a die of 152.334 x 242.46 um
+(36,935 um2), as :doc:`floorplan` derives under Core size.
+
 Units
 -----
 
