@@ -42,7 +42,7 @@ FINAL = build/flow/results/asap7/iosm/base/6_final
 VIEWS = build/views
 ORFS_PRINT = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
 RAM_LIBS = $(foreach ram,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
-view_libs = $(lastword $(subst :, ,$(shell $(ORFS_PRINT) print-$(1)_NLDM_LIB_FILES))) $(RAM_LIBS) macros/thermal_sensor_$(2).lib
+view_libs = $(filter %.lib %.lib.gz,$(shell $(ORFS_PRINT) print-$(1)_NLDM_LIB_FILES)) $(RAM_LIBS) macros/thermal_sensor_$(2).lib
 VIEW_ENV = IOSM_VIEWS=$(VIEWS) IOSM_FINAL_ODB=$(FINAL).odb IOSM_SDC=constraints/iosm_func.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
