@@ -40,14 +40,14 @@ groute:
 	test -f $(IOSM_RESULTS)/4_cts.odb || $(MAKE) -f flow/flow.mk cts
 	$(IOSM_FLOW) do-grt
 
-# detailed routing and fill cells, from the globally routed database, then
-# the repair of the last hold and slew misses on the routed database
+# detailed routing and fill cells, from the globally routed database
 route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(MAKE) -f flow/flow.mk eco
 
-# timing repair with extracted parasitics, on the routed database in place
+# Timing repair with extracted parasitics, on the routed database in place.
+# Not part of route yet: its detailed routing stops on nets whose pins the
+# router no longer reaches (runs/12_second_pass.rst).
 eco:
 	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
