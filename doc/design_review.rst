@@ -87,7 +87,7 @@ message model.
      - medium
      - The core is sized from the scan netlist plus 15%; logic may use the
        edge strips and channels, with soft blockages at channel mouths.
-     - the outline sums in ``doc/floorplan.rst``; utilization after placement in ``runs/runs.csv``
+     - the outline sums in ``doc/floorplan.rst``; ``scripts/utilization.py`` on the routed design, 52.1% (``runs/12_second_pass.rst``)
    * - R10
      - ``core_rst_n`` falling between edges while ``host_sqe_valid`` is high
        lets the host complete a transfer on the edge that clears the skid

@@ -11,3 +11,7 @@ ten paths first tree,clock tree,-97.6,-102.5,-143.1,,,,a2ca176 with PATHS = 10 (
 ten paths,clock tree,6.9,0,8.2,,,7519,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
 ten paths,global route,-0.9,-0.9,8.6,4 (sensor pin bars),,7538,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
 ten paths,detailed route,15.1,0,-14.9,0 (detailed route),2,7537,a2ca176 with PATHS = 10 (before the hand-back fix of 0902ff2)
+frozen RTL hold margin 20 ps,clock tree,,,,,,,f25ebc1 (9733 hold buffers; not kept)
+frozen RTL,clock tree,-3.8,,,,,7441,f25ebc1 (2964 hold buffers)
+frozen RTL,global route,1.9,0,0.2,3 (sensor pin bars),,7466,c92b46f
+frozen RTL,detailed route,-9.4,-21.8,-6.6,0 (detailed route),0,7466,c92b46f (signoff on 6_final; ECO stage failed)
