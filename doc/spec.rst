@@ -556,7 +556,12 @@ first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
 ``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
 in the layout, the power grid and the sign-off entries. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and
-the run record that gives it.
+the run record that gives it. The first such reason is on record: the
+second pass's RTL match found that synthesis keeps counter and
+configuration words for path indices 10 to 15 of arrays sized by ``PATHS``,
+798 flops in all, and the setup misses end on them
+(``runs/12_second_pass.rst``). Guarding those writes and reads with
+``index < PATHS`` is the pending change.
 
 The outline is fixed with the RTL. At 53% utilization and a height 1.6
 times the width, the measured areas of the scan netlist and the macros

@@ -173,4 +173,23 @@ do not question: ``equiv`` proves the final netlist against the synthesized
 one, and every bench run passes on both netlists from all four starts. The
 differing registers are the splitter's queue entries (bits 20 to 51), the
 path selector's credit and outstanding counters and the merger's bypass
-register. We did not find the cause in this session.
+register. The check's list of registers found only in the netlist points
+at the cause:
+
+.. code-block:: text
+
+   only in the final netlist: paths.errors[12][0]  (and 1,002 more)
+
+``path_state`` sizes its counter arrays by ``PATHS`` (10) and indexes them
+with 4-bit path numbers (``errors[merge_path] <= fault_next``). In
+SystemVerilog a write to index 10 to 15 is dropped, but synthesis keeps a
+word for every index the 4-bit number can take. The synthesized netlist has
+``paths.errors``, ``issued``, ``completed`` and ``failures`` words 10 to 15
+and ``registers.mdts_shift`` words 10 to 15 of ``csr``, 798 flops that the
+RTL does not have. The check cannot match them, which would explain why
+registers whose next states read such arrays through a 4-bit index differ;
+we did not trace each of the 220 registers to them. The three setup failures at
+SS end on ``paths.errors[12]``, ``[14]`` and ``[15]``, bit 31, which belong to
+these words. The RTL change is to guard those writes and reads with
+``index < PATHS``; it is the next RTL change, with this report as its reason,
+and was not made in this pass.

@@ -16,7 +16,9 @@ frozen RTL to a routed GDS, and `make signoff` ran in a fresh clone
 (`runs/12_second_pass.rst`). The whole `signoff run` in both modes ended in
 SIGNOFF FAIL: 21 checks pass, and setup (-9.4 ps at SS on one counter path),
 hold (-6.6 ps at FF on the `sub_credit` inputs), slew, clock skew at the
-ports and the RTL match stay open. Each miss is a row in `signoff/pending`
+ports and the RTL match stay open. The RTL match and the setup miss share
+one cause, counter words for path indices that `PATHS` = 10 does not have,
+which synthesis keeps, and their fix is the first RTL change after freeze. Each miss is a row in `signoff/pending`
 with its figure and cause. The routed ECO stage that was to repair the last
 misses stopped in its detailed routing and is not part of the flow yet.
 
@@ -57,7 +59,7 @@ otherwise.
 | Sensor pins | setup and hold at both corners | worst input hold +11 ps, capture hold +1,753 ps, setup over 7.6 ns at SS and FF | `scripts/sensor_pins.py` on `6_final` | met |
 | Equivalence | final netlist against `files.synth` | pass | `signoff` equiv | met |
 | Structure, crossings | `signoff` | pass, with 317 constant outputs, 413 unread inputs and 12 crossing entries listed | `signoff` structure, crossings | met |
-| RTL match | `signoff` | 220 of 7,852 registers and 264 of 2,075 macro inputs differ, cause not found | `signoff` rtl | open |
+| RTL match | `signoff` | 220 of 7,852 registers and 264 of 2,075 macro inputs differ; synthesis keeps 798 flops for path indices 10 to 15 that the RTL does not have (`runs/12_second_pass.rst`) | `signoff` rtl | open, RTL change needed |
 | Record | `runs/signoff.csv` | written by this run with `--record` | `signoff` record | met from the next run |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
