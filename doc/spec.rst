@@ -551,22 +551,17 @@ stitched.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 0902ff2. The
+The RTL is frozen at commit 0902ff2, the last change under ``rtl/``. The
 first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
 ``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
 in the layout, the power grid and the sign-off entries. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and
-the run record that gives it.
-
-The first change after freeze came from the second pass's RTL match, which
-found that synthesis keeps counter and configuration words for path indices
-10 to 15 of the arrays that ``path_state`` and ``csr`` size by ``PATHS``,
-798 flops in all, and that the setup misses end on them
-(``runs/12_second_pass.rst``). Those arrays are now picked by comparing the
-path number with each index. At ``PATHS`` = 10 synthesis then gives 44,817
-cells instead of 49,641, which reopens the choice of ``PATHS`` and with it
-the outline (``runs/paths_choice.rst``). The layout figures in the README
-are from the RTL before this change.
+the run record that gives it. The first such reason is on record: the
+second pass's RTL match found that synthesis keeps counter and
+configuration words for path indices 10 to 15 of arrays sized by ``PATHS``,
+798 flops in all, and the setup misses end on them
+(``runs/12_second_pass.rst``). Guarding those writes and reads with
+``index < PATHS`` is the pending change.
 
 The outline is fixed with the RTL. At 53% utilization and a height 1.6
 times the width, the measured areas of the scan netlist and the macros

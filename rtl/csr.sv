@@ -265,12 +265,7 @@ module csr #(
           endcase
         end
         4'h1: begin
-          // picked by compare, so that no word exists above PATHS
-          for (int p = 0; p < PATHS; p++) begin
-            if (word[$clog2(PATHS)-1:0] == p[$clog2(PATHS)-1:0]) begin
-              mdts_shift[p] <= hwdata[4:0];
-            end
-          end
+          mdts_shift[word[$clog2(PATHS)-1:0]] <= hwdata[4:0];
         end
         default: begin
         end
@@ -300,11 +295,7 @@ module csr #(
           endcase
         end
         4'h1: begin
-          for (int p = 0; p < PATHS; p++) begin
-            if (word[$clog2(PATHS)-1:0] == p[$clog2(PATHS)-1:0]) begin
-              hrdata = {27'd0, mdts_shift[p]};
-            end
-          end
+          hrdata = {27'd0, mdts_shift[word[$clog2(PATHS)-1:0]]};
         end
         default: begin
           hrdata = '0;

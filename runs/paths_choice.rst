@@ -35,40 +35,3 @@ further path adds 600 to 1,200 cells (credits, outstanding count, four
 counters). PATHS = 10 comes nearest 50,000 and is the block's default from
 here on. The figures count every cell of the mapped netlist, buffers and ties
 included, and the 18 macros.
-
-After the path-index fix
-------------------------
-
-The jump from 8 to 9 paths came mostly from the arrays that ``path_state``
-and ``csr`` size by ``PATHS`` and index with the path number. Synthesis
-kept a word for every value of the 4-bit path number, 798 flops at
-``PATHS`` = 10 (``runs/12_second_pass.rst``). With the arrays picked by
-compare (the RTL change after freeze), the same synthesis gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - PATHS
-     - Cells
-     - Area (um2, macros included, as Yosys rounds it)
-   * - 10
-     - 44,817
-     - 16,608
-   * - 11
-     - 46,169
-     - 16,770
-   * - 12
-     - 47,395
-     - 16,933
-   * - 13
-     - 49,021
-     - 17,132
-   * - 14
-     - 50,652
-     - 17,340
-
-Each path now adds 1,200 to 1,600 cells. ``PATHS`` = 14 comes nearest
-50,000 cells, and 13 has the area for which the outline was sized. The
-default stays 10 until the next pass chooses again with a full run, since
-the bench, the floorplan's pin lists and the sign-off entries follow the
-path count.

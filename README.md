@@ -10,18 +10,15 @@ macros and a thermal sensor. The DPU carries two instances.
 
 <img src="runs/routed.png" alt="routed design" width="240">
 
-The design is **not signed off**. RTL freeze was declared at commit 0902ff2,
-with the outline in `doc/spec.rst` (RTL freeze). The second full pass took the
+The design is **not signed off**. The RTL is frozen at commit 0902ff2, with
+the outline in `doc/spec.rst` (RTL freeze). The second full pass took the
 frozen RTL to a routed GDS, and `make signoff` ran in a fresh clone
 (`runs/12_second_pass.rst`). The whole `signoff run` in both modes ended in
 SIGNOFF FAIL: 21 checks pass, and setup (-9.4 ps at SS on one counter path),
 hold (-6.6 ps at FF on the `sub_credit` inputs), slew, clock skew at the
 ports and the RTL match stay open. The RTL match and the setup miss share
 one cause, counter words for path indices that `PATHS` = 10 does not have,
-which synthesis keeps. The first RTL change after freeze removes those
-798 flops; the layout figures below predate it. At `PATHS` = 10 synthesis
-now gives 44,817 cells, so the path count and the outline are to be chosen
-again at the next pass (`runs/paths_choice.rst`). Each miss is a row in `signoff/pending`
+which synthesis keeps, and their fix is the first RTL change after freeze. Each miss is a row in `signoff/pending`
 with its figure and cause. The routed ECO stage that was to repair the last
 misses stopped in its detailed routing and is not part of the flow yet.
 
@@ -34,7 +31,7 @@ otherwise.
 
 | Target | Specification | Measured | Run (commit) | Status |
 | --- | --- | --- | --- | --- |
-| Size | about 50,000 cells, `PATHS` 4 to 16 | 49,623 cells at synthesis with `PATHS` = 10 (d2a167c); 44,817 after the path-index fix, 50,652 at `PATHS` = 14 | `signoff` size, `runs/paths_choice.rst` | open: path count to choose again |
+| Size | about 50,000 cells, `PATHS` 4 to 16 | 49,623 cells at synthesis with `PATHS` = 10 | `signoff` size (d2a167c) | met |
 | Issue rate | 1.0 a cycle | 1.0 | bench `test=workload` in `signoff` (d2a167c) | met |
 | Merge rate | 1.0 a cycle | 1.0 | same | met |
 | 1 MiB burst | at most 8 cycles | 8 | bench `test=latency` | met |
