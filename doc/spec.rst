@@ -551,17 +551,19 @@ stitched.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0902ff2, the last change under ``rtl/``. The
+The RTL is frozen at the content of commit 0902ff2 (a tried change was reverted). The
 first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
 ``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
 in the layout, the power grid and the sign-off entries. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and
 the run record that gives it. The first such reason is on record: the
 second pass's RTL match found that synthesis keeps counter and
-configuration words for path indices 10 to 15 of arrays sized by ``PATHS``,
-798 flops in all, and the setup misses end on them
-(``runs/12_second_pass.rst``). Guarding those writes and reads with
-``index < PATHS`` is the pending change.
+configuration words for path indices 10 to 15 of the arrays that
+``path_state`` and ``csr`` size by ``PATHS``, 798 flops in all, and the
+setup misses end on them (``runs/12_second_pass.rst``). The change must
+drop those words and keep a name for each remaining one. Without them,
+``PATHS`` = 10 gives about 44,800 cells, so the path count and the outline
+are to be chosen again with it (``runs/paths_choice.rst``).
 
 The outline is fixed with the RTL. At 53% utilization and a height 1.6
 times the width, the measured areas of the scan netlist and the macros

@@ -191,5 +191,26 @@ registers whose next states read such arrays through a 4-bit index differ;
 we did not trace each of the 220 registers to them. The three setup failures at
 SS end on ``paths.errors[12]``, ``[14]`` and ``[15]``, bit 31, which belong to
 these words. The RTL change is to guard those writes and reads with
-``index < PATHS``; it is the next RTL change, with this report as its reason,
-and was not made in this pass.
+``index < PATHS``. We tried it after this pass (commit 2d9ea4f), picking
+each word by comparing the path number with each index. Flops at synthesis
+fell from 8,609 to 7,811, exactly the 798 above, and the bench, coverage,
+mutants, the gate-level runs (24 of 24) and the four-state run passed on
+it. ``signoff --only rtl`` with the synthesized database standing in for
+the final one then got worse, not better:
+
+.. code-block:: text
+
+   fail outputs: 4 of 684 outputs differ from the RTL: sub_path[0], sub_path[1], sub_path[2], sub_path[3]
+   fail registers: 1768 of 7147 registers' next states differ from the RTL: selector.credit[0][0], ...
+   note: 784 registers of the RTL have no partner: cutter.queue_entry[1][62], ...
+   note: 770 registers of the final netlist have no partner: _78108_, _78109_, cutter.queue_entry[0][10], ...
+
+The same check on the synthesized database of the frozen RTL gave the
+figures of the routed one (220 registers, 264 macro inputs), so the stand-in
+is fair. With the words picked by compare, synthesis named the counter
+flops as one flat word (``paths.errors[0][0]`` to ``paths.errors[0][319]``),
+which the check cannot pair with the RTL's ``errors[p][bit]``, and the
+unpaired registers spread the differences downstream. We reverted the
+change (bdbd36a) rather than land a change that the RTL match cannot judge.
+The next try must keep a name for each word, for example one generate block
+a path.

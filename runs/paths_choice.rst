@@ -35,3 +35,39 @@ further path adds 600 to 1,200 cells (credits, outstanding count, four
 counters). PATHS = 10 comes nearest 50,000 and is the block's default from
 here on. The figures count every cell of the mapped netlist, buffers and ties
 included, and the 18 macros.
+
+Without the words for missing paths
+-----------------------------------
+
+The jump from 8 to 9 paths came mostly from the arrays that ``path_state``
+and ``csr`` size by ``PATHS`` and index with the path number. Synthesis
+kept a word for every value of the 4-bit path number, 798 flops at
+``PATHS`` = 10 (``runs/12_second_pass.rst``). With those words picked by
+compare (commit 2d9ea4f, since reverted for its register names), the same
+synthesis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PATHS
+     - Cells
+     - Area (um2, macros included, as Yosys rounds it)
+   * - 10
+     - 44,817
+     - 16,608
+   * - 11
+     - 46,169
+     - 16,770
+   * - 12
+     - 47,395
+     - 16,933
+   * - 13
+     - 49,021
+     - 17,132
+   * - 14
+     - 50,652
+     - 17,340
+
+Each path then adds 1,200 to 1,600 cells, and ``PATHS`` = 14 comes nearest
+50,000 cells. Once the change is in, the path count and the outline are to
+be chosen again with a full run. The default stays 10 until then.

@@ -18,7 +18,11 @@ SIGNOFF FAIL: 21 checks pass, and setup (-9.4 ps at SS on one counter path),
 hold (-6.6 ps at FF on the `sub_credit` inputs), slew, clock skew at the
 ports and the RTL match stay open. The RTL match and the setup miss share
 one cause, counter words for path indices that `PATHS` = 10 does not have,
-which synthesis keeps, and their fix is the first RTL change after freeze. Each miss is a row in `signoff/pending`
+which synthesis keeps. Their removal is the first RTL change after freeze;
+a first try (2d9ea4f) removed the 798 flops but left names that the RTL match
+cannot pair, and was reverted. Without those words `PATHS` = 10 gives about
+44,800 cells, so the path count and the outline are to be chosen again
+(`runs/paths_choice.rst`). Each miss is a row in `signoff/pending`
 with its figure and cause. The routed ECO stage that was to repair the last
 misses stopped in its detailed routing and is not part of the flow yet.
 
@@ -31,7 +35,7 @@ otherwise.
 
 | Target | Specification | Measured | Run (commit) | Status |
 | --- | --- | --- | --- | --- |
-| Size | about 50,000 cells, `PATHS` 4 to 16 | 49,623 cells at synthesis with `PATHS` = 10 | `signoff` size (d2a167c) | met |
+| Size | about 50,000 cells, `PATHS` 4 to 16 | 49,623 cells at synthesis with `PATHS` = 10, of them 798 flops for missing paths; 44,817 without them, 50,652 at `PATHS` = 14 | `signoff` size (d2a167c), `runs/paths_choice.rst` | open: path count to choose again |
 | Issue rate | 1.0 a cycle | 1.0 | bench `test=workload` in `signoff` (d2a167c) | met |
 | Merge rate | 1.0 a cycle | 1.0 | same | met |
 | 1 MiB burst | at most 8 cycles | 8 | bench `test=latency` | met |
@@ -59,7 +63,7 @@ otherwise.
 | Sensor pins | setup and hold at both corners | worst input hold +11 ps, capture hold +1,753 ps, setup over 7.6 ns at SS and FF | `scripts/sensor_pins.py` on `6_final` | met |
 | Equivalence | final netlist against `files.synth` | pass | `signoff` equiv | met |
 | Structure, crossings | `signoff` | pass, with 317 constant outputs, 413 unread inputs and 12 crossing entries listed | `signoff` structure, crossings | met |
-| RTL match | `signoff` | 220 of 7,852 registers and 264 of 2,075 macro inputs differ; synthesis keeps 798 flops for path indices 10 to 15 that the RTL does not have (`runs/12_second_pass.rst`) | `signoff` rtl | open, RTL change needed |
+| RTL match | `signoff` | 220 of 7,852 registers and 264 of 2,075 macro inputs differ; synthesis keeps 798 flops for path indices 10 to 15 that the RTL does not have (`runs/12_second_pass.rst`) | `signoff` rtl | open, RTL change to make |
 | Record | `runs/signoff.csv` | written by this run with `--record` | `signoff` record | met from the next run |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
