@@ -551,8 +551,8 @@ stitched.
 RTL freeze
 ----------
 
-The RTL is frozen at the content of commit 0902ff2 (a tried change was reverted). The
-first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
+The RTL is frozen at the content of commit 0902ff2, to which a tried change
+was reverted. The first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
 ``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
 in the layout, the power grid and the sign-off entries. From here on, an
 RTL change needs a reason from a report, a review or a failing test, and
