@@ -534,9 +534,9 @@ group, placed near the root. A gate's enable is high in every cycle in which
 its unit has work or an input that may start work, so that in an idle block,
 with clocks running, no command and a quiet bus, only the trunk, the gates and
 the always-on registers toggle. Wide datapath registers also get enable-based
-gates from synthesis. Clock gates are ``ICGx1_ASAP7_75t_L``, the LVT version of
-the cell, because every clock cell in the block is LVT; ``SE`` is
-``scan_mode``.
+gates from synthesis. Those are ``ICGx1_ASAP7_75t_L`` and the unit and SRAM
+gates are ``ICGx2_ASAP7_75t_L``, the LVT versions of the cells, because every
+clock cell in the block is LVT. ``SE`` is ``scan_mode``.
 
 Scan
 ----
@@ -551,24 +551,44 @@ stitched.
 RTL freeze
 ----------
 
-The RTL is frozen at the content of commit 0902ff2, to which a tried change
-was reverted. The first full pass to GDS and its sign-off (``runs/08_clock_tree.rst`` to
-``runs/10_detailed_route.rst``) asked for no RTL change: its misses were
-in the layout, the power grid and the sign-off entries. From here on, an
-RTL change needs a reason from a report, a review or a failing test, and
-the run record that gives it. The first such reason is on record: the
-second pass's RTL match found that synthesis keeps counter and
-configuration words for path indices 10 to 15 of the arrays that
-``path_state`` and ``csr`` size by ``PATHS``, 798 flops in all, and the
-setup misses end on them (``runs/12_second_pass.rst``). The change must
-drop those words and keep a name for each remaining one. Without them,
-``PATHS`` = 10 gives about 44,800 cells, so the path count and the outline
-are to be chosen again with it (``runs/paths_choice.rst``).
+The RTL was frozen at the content of commit 0902ff2 after the first full
+pass to GDS (``runs/08_clock_tree.rst`` to ``runs/10_detailed_route.rst``),
+whose misses were in the layout, the power grid and the sign-off entries.
+Since then an RTL change needs a reason from a report, a review or a failing
+test, and the run record that gives it. Two changes have been made under
+that rule, both from the second pass (``runs/12_second_pass.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Registers that are indexed by a path or queue number (``path_state``
+       counters, ``csr`` MDTS shifts, ``path_select`` credits and outstanding
+       counts, the ``splitter`` queue entries) are packed arrays, and the
+       per-path words are picked by comparing the path number with each
+       index.
+     - Synthesis turned the unpacked arrays into memories. It kept a word for
+       every value of the 4-bit path number (798 flops for paths 10 to 15),
+       and merged or renumbered the words of the others, so that the RTL
+       match failed on 220 registers and 264 macro inputs and the three
+       setup misses ended on the extra counters. With the change the match
+       passes on the synthesized netlist, and synthesis drops from 49,623 to
+       46,088 cells.
+   * - Every ``clock_gate`` instance is ``ICGx2_ASAP7_75t_L``.
+     - An SRAM wrapper's gate drives the macro's clock pin alone, and with
+       ``ICGx1`` that pin reached 0.3223 ns against the 0.32 ns slew limit
+       at SS.
+
+The path count stays at 10. The block's ports, bench and sign-off entries
+are sized for it, throughput does not depend on it, and the routed design at
+10 paths (synthesis plus scan, the clock trees and hold buffers) comes to
+about 50,000 cells.
 
 The outline is fixed with the RTL. At 53% utilization and a height 1.6
 times the width, the measured areas of the scan netlist and the macros
-give a core of 150.174 x 240.3 um and a die of 152.334 x 242.46 um
-(36,935 um2), as :doc:`floorplan` derives under Core size.
+give a core of 147.852 x 236.52 um and a die of 150.012 x 238.68 um
+(35,805 um2), as :doc:`floorplan` derives under Core size.
 
 Units
 -----

@@ -41,8 +41,8 @@ export IOSM_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export IOSM_CLOCK_GATE_MIN_BITS = 8
 
 # floorplan, sized in the Floorplan document (Core size)
-export DIE_AREA = 0 0 152.334 242.46
-export CORE_AREA = 1.08 1.08 151.254 241.38
+export DIE_AREA = 0 0 150.012 238.68
+export CORE_AREA = 1.08 1.08 148.932 237.6
 export MACRO_PLACEMENT_TCL = flow/hooks/macro_place.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export PDN_TCL = flow/pdn.tcl

@@ -71,7 +71,7 @@ module csr #(
   logic [3:0]       lba_shift;
   logic [PATHS-1:0] path_enable;
   logic [PATHS-1:0] path_up_toggle;
-  logic [4:0]       mdts_shift [PATHS];
+  logic [PATHS-1:0][4:0] mdts_shift;
   logic             sensor_enable;
   logic [5:0]       sensor_trim;
   logic [9:0]       sensor_threshold;
@@ -265,7 +265,12 @@ module csr #(
           endcase
         end
         4'h1: begin
-          mdts_shift[word[$clog2(PATHS)-1:0]] <= hwdata[4:0];
+          // picked by compare, so that no word exists above PATHS
+          for (int p = 0; p < PATHS; p++) begin
+            if (word[$clog2(PATHS)-1:0] == p[$clog2(PATHS)-1:0]) begin
+              mdts_shift[p] <= hwdata[4:0];
+            end
+          end
         end
         default: begin
         end
@@ -295,7 +300,11 @@ module csr #(
           endcase
         end
         4'h1: begin
-          hrdata = {27'd0, mdts_shift[word[$clog2(PATHS)-1:0]]};
+          for (int p = 0; p < PATHS; p++) begin
+            if (word[$clog2(PATHS)-1:0] == p[$clog2(PATHS)-1:0]) begin
+              hrdata = {27'd0, mdts_shift[p]};
+            end
+          end
         end
         default: begin
           hrdata = '0;

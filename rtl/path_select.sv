@@ -32,9 +32,11 @@ module path_select
   // up to every tag outstanding on one path
   localparam int COUNT_BITS = TAG_BITS + 1;
 
-  logic [7:0]            credit [PATHS];
+  // Packed: as unpacked arrays, synthesis merged the words into memories
+  // whose registers the RTL match could not pair.
+  logic [PATHS-1:0][7:0]            credit;
   logic [PATHS-1:0]      has_credit;
-  logic [COUNT_BITS-1:0] outstanding [PATHS];
+  logic [PATHS-1:0][COUNT_BITS-1:0] outstanding;
 
   logic [PATHS-1:0] usable;
   logic [PATHS-1:0] fits;
@@ -119,13 +121,17 @@ module path_select
 
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
+      logic [7:0]            count;
+      logic [COUNT_BITS-1:0] pending;
+      count = credit[p];
+      pending = outstanding[p];
       for (int i = 0; i < 8; i++) begin
-        credit_up[p][i] = credit[p][i] ^ (&(credit[p] | ~(8'hff >> (8 - i))));
-        credit_down[p][i] = credit[p][i] ^ ~(|(credit[p] & (8'hff >> (8 - i))));
+        credit_up[p][i] = count[i] ^ (&(count | ~(8'hff >> (8 - i))));
+        credit_down[p][i] = count[i] ^ ~(|(count & (8'hff >> (8 - i))));
       end
       for (int i = 0; i < COUNT_BITS; i++) begin
-        outstanding_up[p][i] = outstanding[p][i] ^ (&(outstanding[p] | ~(COUNT_BITS'('1) >> (COUNT_BITS - i))));
-        outstanding_down[p][i] = outstanding[p][i] ^ ~(|(outstanding[p] & (COUNT_BITS'('1) >> (COUNT_BITS - i))));
+        outstanding_up[p][i] = pending[i] ^ (&(pending | ~(COUNT_BITS'('1) >> (COUNT_BITS - i))));
+        outstanding_down[p][i] = pending[i] ^ ~(|(pending & (COUNT_BITS'('1) >> (COUNT_BITS - i))));
       end
     end
   end

@@ -126,17 +126,39 @@ module path_state #(
     merge_failure <= merge_event_failure;
   end
 
-  logic [31:0] issued [PATHS];
-  logic [31:0] completed [PATHS];
-  logic [31:0] errors [PATHS];
-  logic [31:0] failures [PATHS];
+  logic [PATHS-1:0][31:0] issued;
+  logic [PATHS-1:0][31:0] completed;
+  logic [PATHS-1:0][31:0] errors;
+  logic [PATHS-1:0][31:0] failures;
   logic [31:0] issued_next;
   logic [31:0] completed_next;
   logic [31:0] fault_next;
 
-  assign issued_next = issued[issue_path] + 32'd1;
-  assign completed_next = completed[merge_path] + 32'd1;
-  assign fault_next = (merge_failure ? failures[merge_path] : errors[merge_path]) + 32'd1;
+  logic [31:0] issued_now;
+  logic [31:0] completed_now;
+  logic [31:0] fault_now;
+
+  // Counters are packed words picked by comparing the path number with each
+  // index. An unpacked array indexed by the path number became a memory with
+  // a word for each of its 16 values, kept as flops also at or above PATHS.
+  always_comb begin
+    issued_now = '0;
+    completed_now = '0;
+    fault_now = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      if (issue_path == PATH_BITS'(p)) begin
+        issued_now = issued[p];
+      end
+      if (merge_path == PATH_BITS'(p)) begin
+        completed_now = completed[p];
+        fault_now = merge_failure ? failures[p] : errors[p];
+      end
+    end
+  end
+
+  assign issued_next = issued_now + 32'd1;
+  assign completed_next = completed_now + 32'd1;
+  assign fault_next = fault_now + 32'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,17 +169,19 @@ module path_state #(
         failures[p] <= '0;
       end
     end else begin
-      if (issue_valid) begin
-        issued[issue_path] <= issued_next;
-      end
-      if (merge_valid) begin
-        completed[merge_path] <= completed_next;
-      end
-      if (merge_valid && merge_error) begin
-        errors[merge_path] <= fault_next;
-      end
-      if (merge_valid && merge_failure) begin
-        failures[merge_path] <= fault_next;
+      for (int p = 0; p < PATHS; p++) begin
+        if (issue_valid && issue_path == PATH_BITS'(p)) begin
+          issued[p] <= issued_next;
+        end
+        if (merge_valid && merge_path == PATH_BITS'(p)) begin
+          completed[p] <= completed_next;
+          if (merge_error) begin
+            errors[p] <= fault_next;
+          end
+          if (merge_failure) begin
+            failures[p] <= fault_next;
+          end
+        end
       end
     end
   end
@@ -175,12 +199,16 @@ module path_state #(
     if (read_index == 8'h04) begin
       read_value = 32'(path_up);
     end else if (read_index[7] && 32'(read_index[5:2]) < PATHS) begin
-      case (read_index[1:0])
-        2'd0: read_value = issued[read_path];
-        2'd1: read_value = completed[read_path];
-        2'd2: read_value = errors[read_path];
-        default: read_value = failures[read_path];
-      endcase
+      for (int p = 0; p < PATHS; p++) begin
+        if (read_path == PATH_BITS'(p)) begin
+          case (read_index[1:0])
+            2'd0: read_value = issued[p];
+            2'd1: read_value = completed[p];
+            2'd2: read_value = errors[p];
+            default: read_value = failures[p];
+          endcase
+        end
+      end
     end
   end
 

@@ -228,7 +228,8 @@ module splitter
     entry[TE_COUNT_LO +: 12] = last ? index : 12'd0;
   end
 
-  logic [63:0]  queue_entry [2];
+  // packed, for the same reason as the path selector's counts
+  logic [1:0][63:0] queue_entry;
   logic [255:0] queue_command [2];
   logic [15:0]  queue_nlb [2];
   logic [4:0]   queue_class [2];
