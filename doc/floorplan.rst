@@ -21,7 +21,7 @@ We size the core for 53% utilization of the routed design, counting cells and
 macros over the core area. Scan, hold buffers on the SRAM inputs and timing
 repair add 15 to 25% to the cell area after synthesis, so the size is taken
 from the scan netlist (after the flop swap at floorplan) plus 15%. The sums
-below are for ``PATHS`` = 10 and the frozen RTL.
+below are for ``PATHS`` = 10 and the RTL of commit 4db8326.
 
 .. list-table::
    :header-rows: 1
@@ -29,36 +29,37 @@ below are for ``PATHS`` = 10 and the frozen RTL.
    * - Item
      - Area (um2)
      - Source
-   * - Standard cells at synthesis (49,623 cells, 8,616 flops)
-     - 6,281
+   * - Standard cells at synthesis (46,088 cells, 7,911 flops and clock gates)
+     - 5,863
      - ``1_synth.odb``
-   * - Standard cells in the scan netlist (50,370 cells)
-     - 6,942
+   * - Standard cells in the scan netlist (46,835 cells)
+     - 6,466
      - ``2_1_floorplan.odb``
    * - Growth to the routed design, 15%
-     - 1,041
+     - 970
      -
    * - 17 SRAMs and the sensor
      - 11,105
      - LEF sizes
    * - Total at routing
-     - 19,088
+     - 18,541
      -
    * - Core at 53%
-     - 36,015
+     - 34,983
      -
 
-At a height 1.6 times the width, 36,015 um2 gives 150.0 x 240.1 um. The
-core was fixed from an earlier RTL snapshot, whose sums gave 36,085 um2, at
-150.174 x 240.3 um (2,781 sites by 890 rows, 36,087 um2). That is 0.2%
-more than the frozen RTL needs, so the outline stays: 53.0% at an aspect
-ratio of 1.60. The scan netlist has 747 more cells than synthesis, because
-the floorplan step gives each constant input a tie cell of its own. The die
-adds a margin of 1.08 um (four rows) on every side for the pins, so it
-measures 152.334 x 242.46 um (36,935 um2). After placement the cells, taps
-and macros fill 50.4% of the core and 52.0% after the clock tree and its
-hold repair, which leaves a point for the repair at routing. The routed
-figure is in the README.
+At a height 1.6 times the width, 34,983 um2 gives 147.9 x 236.6 um. On the
+site grid that is 2,738 sites by 876 rows, a core of 147.852 x 236.52 um
+(34,970 um2, 53.0% at an aspect ratio of 1.60). The scan netlist has 747
+more cells than synthesis, because the floorplan step gives each constant
+input a tie cell of its own. The die adds a margin of 1.08 um (four rows)
+on every side for the pins, so it measures 150.012 x 238.68 um
+(35,805 um2). The routed figure is in the README.
+
+The second pass used a core of 150.174 x 240.3 um, sized for the RTL before
+the register arrays were packed (6,942 um2 in the scan netlist). The macro
+channels of the new core are 0.4 to 1.1 um narrower than there, and none is
+below the 4 um minimum.
 
 Macro rows
 ----------

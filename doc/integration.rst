@@ -53,7 +53,7 @@ M8 and M9 mesh. The thermal sensor has its own analog supply ``VDDA`` at core
 voltage from its own bump above the sensor; VSS is shared. The static drop
 limit is 2% per rail inside the block, which is the block's share of the DPU's
 budget. The block's drop was analysed with 16 um pads on a grid that has one
-site over the middle of the sensor, at 49.5 and 5.09 um from the die
+site over the middle of the sensor, at 48.96 and 5.09 um from the die
 origin, which is the VDDA bump, as ``doc/floorplan.rst`` describes. A different bump placement at the top needs
 its own drop analysis.
 

@@ -69,5 +69,17 @@ synthesis gave:
      - 17,340
 
 Each path then adds 1,200 to 1,600 cells, and ``PATHS`` = 14 comes nearest
-50,000 cells. Once the change is in, the path count and the outline are to
-be chosen again with a full run. The default stays 10 until then.
+50,000 cells at synthesis.
+
+Choice after the change
+-----------------------
+
+The change that landed (commit 4db8326, ``runs/13_rtl_match.rst``) packs
+the arrays and gives 46,088 cells at synthesis with ``PATHS`` = 10. We keep
+10 paths. The size in the requirements is an estimate and throughput does
+not depend on the path count, while the ports, the bench, the reference
+model and the sign-off entries are all sized for 10. Scan, the clock trees
+and hold repair add about 5,000 cells on the way to GDS (54,201 cells in the
+second pass's routed design against 49,623 at its synthesis), so the routed
+block stays near 50,000 cells. The outline was derived again for the
+smaller netlist (``doc/floorplan.rst``, Core size).

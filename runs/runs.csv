@@ -15,3 +15,4 @@ frozen RTL hold margin 20 ps,clock tree,,,,,,,f25ebc1 (9733 hold buffers; not ke
 frozen RTL,clock tree,-3.8,,,,,7441,f25ebc1 (2964 hold buffers)
 frozen RTL,global route,1.9,0,0.2,3 (sensor pin bars),,7466,c92b46f
 frozen RTL,detailed route,-9.4,-21.8,-6.6,0 (detailed route),0,7466,c92b46f (signoff on 6_final; ECO stage failed)
+packed arrays,synthesis,,,,,,5863,4db8326 (RTL match PASS on 1_synth.odb)
