@@ -44,10 +44,10 @@ groute:
 route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f flow/flow.mk eco
 
 # Timing repair with extracted parasitics, on the routed database in place.
-# Not part of route yet: its detailed routing stops on nets whose pins the
-# router no longer reaches (runs/12_second_pass.rst).
+# It refuses a database that already holds it.
 eco:
 	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
