@@ -175,8 +175,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-read_extraction
-report_eco "after repair"
+# The database is written ahead of the extraction, which drops the
+# router's patch shapes and with them the V1 enclosures in M2.
 odb::dbBoolProperty_create $block iosm_eco 1
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+read_extraction
+report_eco "after repair"

@@ -51,8 +51,10 @@ styles = {
     (20, 4): (0xc01818, 0xc01818, 9),
     (1003, 0): (0x000000, 0xffffff, 1),
 }
-# signal layers of a routed layout, as the LEF/DEF reader numbers them
+# Signal layers of a routed layout, as the LEF/DEF reader numbers them. The
+# cells are left out there, since with fill they cover the whole core.
 if globals().get("wires"):
+    del styles[(1000, 0)]
     styles.update({
         (16, 0): (0xb0c8b0, 0xb0c8b0, 0),
         (18, 0): (0x70a070, 0x70a070, 0),
