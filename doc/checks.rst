@@ -142,9 +142,8 @@ pins is held by ``signoff`` itself (60 ps at TT for ASAP7).
 Results
 -------
 
-Figures measured so far on the clock-tree database, with placement
-parasitics, all through ``own-checks``. They are estimates, and the final run
-replaces them.
+Figures of the signed-off database (the routed ECO of the third pass,
+``runs/14_third_pass.rst``), all through ``own-checks`` on ``6_final``.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +152,24 @@ replaces them.
      - Database
      - Result
    * - ``scan_shift_sim.py``
-     - ``4_cts`` (netlist written from it)
-     - PASS, 8 chains of 1,076 and 1,077 flops, 8,611 in all, three lockup
-       latches in chain 7
+     - ``6_final`` (netlist written from it)
+     - PASS, 8 chains of 976 or 977 flops, 7,814 in all, each shifting
+       256 bits
    * - ``power_ratio.py``
-     - ``4_cts``
-     - PASS, 7.4% (1.275 over 17.335 mW, of which the clock network
-       0.770 and 5.680 mW)
+     - ``6_final``
+     - PASS, 7.9% (1.496 over 19.035 mW of standard cells at TT)
    * - ``vt_share.py``
-     - ``4_cts``
-     - PASS, 4.2% SLVT (2,325 of 54,751 cells)
+     - ``6_final``
+     - PASS, 6.4% SLVT (3,233 of 50,476 cells)
    * - ``utilization.py``
-     - ``4_cts``
-     - PASS, 52.2% of 36,087 um2
+     - ``6_final``
+     - PASS, 52.2% of 34,970 um2
    * - ``clock_report.py``
-     - ``4_cts``
-     - PASS, skew 137, 39 and 33 ps at SS and 84, 26 and 27 ps at FF
-       (``core_clk``, ``fabric_clk``, ``ref_clk``), insertion 527 to 663 ps
+     - ``6_final``
+     - PASS, skew 78, 19 and 28 ps at SS and 52, 11 and 23 ps at FF
+       (``core_clk``, ``fabric_clk``, ``ref_clk``), insertion 427 to 505 ps
        for ``core_clk`` at SS
    * - ``sensor_pins.py``
-     - ``4_cts``
-     - PASS, worst input hold slack 15 ps (FF), worst input setup slack
-       8.9 ns (SS)
+     - ``6_final``
+     - PASS, worst input hold slack 11 ps, worst capture hold slack
+       1,751 ps, worst setup slack 7.7 ns (over SS and FF)

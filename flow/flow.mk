@@ -44,10 +44,10 @@ groute:
 route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) -f flow/flow.mk eco
 
 # Timing repair with extracted parasitics, on the routed database in place.
-# It refuses a database that already holds it. Not part of route: its GDS
-# broke the M2 enclosure of V1 vias (runs/14_third_pass.rst).
+# It refuses a database that already holds it.
 eco:
 	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

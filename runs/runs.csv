@@ -16,3 +16,6 @@ frozen RTL,clock tree,-3.8,,,,,7441,f25ebc1 (2964 hold buffers)
 frozen RTL,global route,1.9,0,0.2,3 (sensor pin bars),,7466,c92b46f
 frozen RTL,detailed route,-9.4,-21.8,-6.6,0 (detailed route),0,7466,c92b46f (signoff on 6_final; ECO stage failed)
 packed arrays,synthesis,,,,,,5863,4db8326 (RTL match PASS on 1_synth.odb)
+packed arrays,global route,,,,4 (sensor pin bars),,,4db8326 (2372 hold buffers at the tree; 123 at global route)
+packed arrays,detailed route,16.9,0,-8.9,0 (detailed route),0,6943,4db8326 (release run; signoff on 6_final without ECO)
+packed arrays,routed ECO,13.1,0,4.7,0 (detailed route),0,6947,ab9c42b (ECO on the 4db8326 route; SIGNOFF PASS)

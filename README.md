@@ -10,66 +10,81 @@ macros and a thermal sensor. The DPU carries two instances.
 
 <img src="runs/routed.png" alt="routed design" width="240">
 
-The design is **not signed off**. The RTL is frozen at commit 0902ff2, with
-the outline in `doc/spec.rst` (RTL freeze). The second full pass took the
-frozen RTL to a routed GDS, and `make signoff` ran in a fresh clone
-(`runs/12_second_pass.rst`). The whole `signoff run` in both modes ended in
-SIGNOFF FAIL: 21 checks pass, and setup (-9.4 ps at SS on one counter path),
-hold (-6.6 ps at FF on the `sub_credit` inputs), slew, clock skew at the
-ports and the RTL match stay open. The RTL match and the setup miss share
-one cause, counter words for path indices that `PATHS` = 10 does not have,
-which synthesis keeps. Their removal is the first RTL change after freeze;
-a first try (2d9ea4f) removed the 798 flops but left names that the RTL match
-cannot pair, and was reverted. Without those words `PATHS` = 10 gives about
-44,800 cells, so the path count and the outline are to be chosen again
-(`runs/paths_choice.rst`). Each miss is a row in `signoff/pending`
-with its figure and cause. The routed ECO stage that was to repair the last
-misses stopped in its detailed routing and is not part of the flow yet.
+The third full pass is signed off: `signoff run signoff/iosm.toml` ended in
+SIGNOFF PASS (27 checks passed, the rest not applicable), and the project's
+own checks passed (`runs/14_third_pass.rst`). The RTL was frozen at commit
+0902ff2. Two RTL changes were made since, under the freeze rule
+(`doc/spec.rst`, RTL freeze). The register arrays indexed by path and queue
+numbers are packed, which the RTL match called for and which removed 798
+flops for path numbers that `PATHS` = 10 does not have, and the clock gates
+are ICGx2. The outline was derived again from the new netlist. The signed-off
+database was built in two runs. The release run (`make signoff` in a fresh
+clone of 4db8326) took the RTL to a routed GDS, and its own sign-off missed
+hold by 8.9 ps at FF and slew on the far loads of one net. The routed ECO
+stage (`flow/eco.tcl`, files of ab9c42b) then repaired both on that routed
+database, and `make signoff` ran on its result. The route target has called
+the ECO since then, and a whole run from a clean clone with it (about 3
+hours at 8 threads) has not been made. `signoff/pending` is empty.
 
 ## Targets
 
-Figures are from the release run of the second pass (`make signoff` in a
-fresh clone of c92b46f, continued from d2a167c after the ECO stage was taken
-out of the route target; `runs/12_second_pass.rst`), unless a row says
-otherwise.
+Figures are from the sign-off of the ECO's database (`runs/14_third_pass.rst`),
+unless a row says otherwise.
 
 | Target | Specification | Measured | Run (commit) | Status |
 | --- | --- | --- | --- | --- |
-| Size | about 50,000 cells, `PATHS` 4 to 16 | 49,623 cells at synthesis with `PATHS` = 10, of them 798 flops for missing paths; 44,817 without them, 50,652 at `PATHS` = 14 | `signoff` size (d2a167c), `runs/paths_choice.rst` | open: path count to choose again |
-| Issue rate | 1.0 a cycle | 1.0 | bench `test=workload` in `signoff` (d2a167c) | met |
+| Size | about 50,000 cells, `PATHS` 4 to 16 | 46,088 cells at synthesis and 50,476 placed cells after scan, trees, repair and ECO, with `PATHS` = 10 | `signoff` size and placement (4db8326, ECO of ab9c42b), `runs/paths_choice.rst` | met |
+| Issue rate | 1.0 a cycle | 1.0 | bench `test=workload` in `signoff` | met |
 | Merge rate | 1.0 a cycle | 1.0 | same | met |
 | 1 MiB burst | at most 8 cycles | 8 | bench `test=latency` | met |
 | First sub-command | at most 7 cycles | 4 | bench `test=latency` | met |
 | Release | at most 8 cycles | 6 | bench `test=latency` | met |
-| Bench, coverage, mutants | `signoff` function checks, 90% of lines and branches | PASS; lines 98.98%, branches 96.92%; 27 of 30 and 20 of 20 mutants caught | `signoff` (d2a167c); coverage also in `make ci` | met |
+| Bench, coverage, mutants | `signoff` function checks, 90% of lines and branches | PASS; lines 99.0%, branches 97.0%; 27 of 30 and 20 of 20 mutants caught | `signoff`; coverage also in `make ci` | met |
 | Gate-level runs | every run on both netlists | 24 of 24 items pass | `signoff` gatesim | met |
-| Setup, `func` | no negative slack at 1.176 ns | SS -9.4 ps (TNS -21.8 ps, 3 endpoints), TT +216.2 ps, FF +290.5 ps | `signoff` slack | open |
-| Setup, `shift` | 10 ns | SS +791.0 ps, TT +896.8 ps, FF +954.5 ps | same | met |
-| Hold, `func` | no negative slack | SS +9.5 ps, TT +3.8 ps, FF -6.6 ps (TNS -45.0 ps, 24 endpoints) | same | open |
-| Hold, `shift` | no negative slack | SS +9.5 ps, TT +3.8 ps, FF -6.6 ps (TNS -40.4 ps, 15 endpoints) | same | open |
-| Slew | Liberty and SDC limits | 1 pin over at SS (0.3223 ns), 37 at FF (0.3365 ns), both modes | `signoff` electrical | open |
-| Clocks | skew and slew rules | port register skew 75.2 ps against 58.8 ps; one clock pin at 61.5 ps against 60 ps at TT | `signoff` clocks | open |
-| Routing | no router marker, open or short | 0 markers, no open or short; global-route overflow 3 at the sensor pin bars | `signoff` routing, `5_1_grt.log` | met |
-| DRC | the flow's KLayout deck | 0 violations (76,439 markers in 15 rules that stock blocks break too are not judged) | `signoff` drc | met |
+| Setup, `func` | no negative slack at 1.176 ns | SS +13.1 ps, TT +216.2 ps, FF +287.5 ps; TNS 0 | `signoff` slack | met |
+| Setup, `shift` | 10 ns | SS +685.1 ps, TT +832.7 ps, FF +911.9 ps | same | met |
+| Hold, `func` | no negative slack | SS +14.1 ps, TT +12.1 ps, FF +4.7 ps; TNS 0 | same | met |
+| Hold, `shift` | no negative slack | SS +14.1 ps, TT +12.1 ps, FF +4.7 ps | same | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.3082 ns at SS against 0.32 ns | `signoff` electrical | met |
+| Clocks | skew and slew rules | port register skew 41.1 ps against 58.8 ps at SS; clock pin slew 40.6 ps against 60 ps at TT | `signoff` clocks | met |
+| Routing | no router marker, open or short | 0 markers, no open or short; global-route overflow 4 at the sensor pin bars | `signoff` routing, `5_1_grt.log` (4db8326) | met |
+| DRC | the flow's KLayout deck | 0 violations (74,371 markers in rules that stock blocks break too are not judged) | `signoff` drc | met |
 | LVS, grid, placement, macros, corners, parasitics | `signoff` | pass | `signoff` | met |
-| Static IR drop | 2% per rail | VDD 1.20%, VSS 1.60%, VDDA 0.02% | `signoff` ir | met |
-| Power | `signoff` workload at TT | 63.7 mW, of it 50.8 mW in macros (estimate: SRAMs at 1.5 mW) | `signoff` power | figure only |
-| Outline | 1.6 times taller than wide at 53% | die 152.334 x 242.46 um (36,935 um2), core 150.174 x 240.3 um | `doc/floorplan.rst` | met |
-| Utilization | 53% routed | 52.1% of the core (cells 7,466 um2, taps, macros 11,105 um2) | `scripts/utilization.py` on `6_final` | met (target 53 within 3 points) |
-| SLVT share | at most 32% | 4.4% of 54,201 cells | `scripts/vt_share.py` on `6_final` | met |
-| Scan | 8 balanced chains | 8 chains of 1,077 flops shift 256 bits each | `scripts/scan_shift_sim.py` on `6_final` | met |
-| Idle power | under 15% of full load | 6.9% (1.213 over 17.619 mW of standard cells at TT) | `scripts/power_ratio.py` on `6_final` | met |
-| Clock trees | skew and insertion per tree | `core_clk` insertion 449 to 583 ps at SS, skew 134 ps (103 ps at FF), SRAM clock pins 467 to 559 ps; `fabric_clk` skew 30 ps, `ref_clk` 27 ps | `scripts/clock_report.py` on `6_final` | figures |
-| Sensor pins | setup and hold at both corners | worst input hold +11 ps, capture hold +1,753 ps, setup over 7.6 ns at SS and FF | `scripts/sensor_pins.py` on `6_final` | met |
+| Static IR drop | 2% per rail | VDD 0.91%, VSS 1.58%, VDDA 0.02% | `signoff` ir | met |
+| Power | `signoff` workload at TT | 65.0 mW, of it 50.8 mW in macros (estimate: SRAMs at 1.5 mW) | `signoff` power | figure only |
+| Outline | 1.6 times taller than wide at 53% | die 150.012 x 238.68 um (35,805 um2), core 147.852 x 236.52 um | `doc/floorplan.rst` | met |
+| Utilization | 53% routed | 52.2% of the core (cells 6,947 um2, taps 210 um2, macros 11,105 um2) | `scripts/utilization.py` on `6_final` | met (target 53 within 3 points) |
+| SLVT share | at most 32% | 6.4% of 50,476 cells | `scripts/vt_share.py` on `6_final` | met |
+| Scan | 8 balanced chains | 8 chains of 976 or 977 flops shift 256 bits each | `scripts/scan_shift_sim.py` on `6_final` | met |
+| Idle power | under 15% of full load | 7.9% (1.496 over 19.035 mW of standard cells at TT) | `scripts/power_ratio.py` on `6_final` | met |
+| Clock trees | skew and insertion per tree | `core_clk` insertion 427 to 505 ps at SS, skew 78 ps (52 ps at FF), SRAM clock pins 440 to 477 ps; `fabric_clk` skew 19 ps, `ref_clk` 28 ps | `scripts/clock_report.py` on `6_final` | figures |
+| Sensor pins | setup and hold at both corners | worst input hold +11 ps, capture hold +1,751 ps, input setup +8,878 ps and capture setup +7,667 ps over SS and FF | `scripts/sensor_pins.py` on `6_final` | met |
 | Equivalence | final netlist against `files.synth` | pass | `signoff` equiv | met |
 | Structure, crossings | `signoff` | pass, with 317 constant outputs, 413 unread inputs and 12 crossing entries listed | `signoff` structure, crossings | met |
-| RTL match | `signoff` | 220 of 7,852 registers and 264 of 2,075 macro inputs differ; synthesis keeps 798 flops for path indices 10 to 15 that the RTL does not have (`runs/12_second_pass.rst`) | `signoff` rtl | open, RTL change to make |
-| Record | `runs/signoff.csv` | written by this run with `--record` | `signoff` record | met from the next run |
+| RTL match | `signoff` | pass; 19 of 26,278 compare points rest on 20,000 random cycles (`cutter.distance_bytes`) | `signoff` rtl | met |
+| Record | `runs/signoff.csv` | written by this run with `--record` | `signoff` record | met |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
 Every timing figure rests on the SRAMs' typical-only views with a 10%
 derate, and power and IR drop on the SRAMs at 1.5 mW each.
+
+Known weaknesses, none of them a failing check:
+
+- Hold at FF is +4.7 ps. Flat timing of a top can read hold inside a block
+  a few picoseconds worse than the block alone, so the DPU top should check
+  these paths flat.
+- Three mutants survive: two clock gates stuck open (an SRAM group's enable,
+  and `scan_mode` at a gate's `SE`), which the shared RTL and gate-level
+  bench cannot see, and one in the tag pool's serve order, which the
+  specification leaves free.
+- Global routing keeps 4 overflows at the west end of the sensor's M6 pin
+  bars, which detailed routing clears.
+- 19 of the RTL match's compare points (`cutter.distance_bytes`) rest on
+  random simulation, not on a proof.
+- The sign-off run was made on the ECO of the release run's routed
+  database; the whole flow with the ECO in `route` has not run from a clean
+  clone.
 
 ## Documents
 
@@ -97,7 +112,7 @@ Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
 | `make` | the flow to GDS and the hand-off views in `build/views/` (GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty timing model per corner, each written in its own session from the SDC without `set_driving_cell`) |
 | `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow, each stage restarting from the saved one before it |
-| `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`); it stops in its detailed routing so far and is not part of `route` |
+| `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs last; it refuses a database that already holds it |
 | `make -f flow/flow.mk stage-timing IOSM_STAGE=5_1_grt` | timing of a saved stage in both modes at both corners |
 | `make xprop` | four-state Icarus run of the top after reset |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
