@@ -92,3 +92,9 @@ max = 7
 [[goal]]
 figure = "bench_release_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 53% utilization, 1.6 times taller than wide
+# (die 150.012 x 238.68 um)
+[[goal]]
+figure = "die_area_um2"
+max = 35805
