@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/iosm.toml
 PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 
-.PHONY: all ci function early cases xprop model views signoff
+.PHONY: all ci function early cases clock-gating xprop model views signoff
 
 all: views
 
@@ -20,6 +20,10 @@ early: $(PLACED)
 
 $(PLACED):
 	$(MAKE) -f Makefile ci-flow
+
+# SRAM clock edges and gate test pins against the gating rules, RTL only
+clock-gating:
+	tb/clock_gating.sh build/clock_gating
 
 # four-state run of the top after reset
 xprop:

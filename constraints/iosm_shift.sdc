@@ -80,9 +80,11 @@ set_output_delay {*}$ref_outside -max 5000 [get_ports temp_alarm]
 set_output_delay {*}$ref_outside -min 0 [get_ports temp_alarm]
 
 # raw resets
-# Each reset port feeds only the synchronizer of its own domain, whose first
-# stage takes it asynchronously. It is bounded by one shift period and has
-# no hold check.
+# scan_mode bypasses the reset synchronizers, so each reset port reaches
+# every synchronously reset flop of its domain (4,102 from core_rst_n, 244
+# from fabric_rst_n, 72 from ref_rst_n). The tester holds the resets
+# inactive while shifting, so these paths carry no data. They are bounded by
+# one shift period and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
 

@@ -132,6 +132,13 @@ blockage, routing obstructions on M1 to M5, and no rows, because the rows that
 cross it are cut at its edges before the tap cells go in. The retry queue
 starts 1 um above the keep-out.
 
+The sensor's 18 signal pins are short M7 stubs (0.4 um) along its north edge,
+eight M7 tracks apart, so each one has its own column of global-routing cells
+and is reached straight down M7 across the keep-out. The sensor is placed on
+an M7 track for them. Full-width M6 bars on neighbouring tracks, as in the
+first sensor view, left no M6 capacity at their west end, and global routing
+kept 4 overflows there (``runs/17_sensor_pins.rst``).
+
 Pins
 ----
 

@@ -233,6 +233,36 @@ read in that cycle, so that new issues and merges never meet on a table bank.
 Reissue reads and writes of the table also avoid the bank that the merger
 reads in that cycle.
 
+The order in which tags are handed out is fixed, so that a testbench can
+predict every command identifier from the ports. Each list is a FIFO, filled
+in increasing order by the load after a core reset (list 1 holds tags 256 to
+511) and then in the order in which the merger frees tags. A new sub-command
+takes the front tag of the lowest-numbered list that has a tag ready and whose
+table bank the merger does not read in that cycle. A list has up to four tags
+ready in flops in front of its register file, and is refilled as follows:
+
+- Lists 0 and 1 share one register file, and lists 2 and 3 the other. Each
+  register file gives one refill read a cycle, and a tag read in cycle t can
+  be taken from cycle t + 2.
+- A list asks for a read while it has fewer than four tags ready or arriving
+  and more in its register file. It does not ask in a cycle in which a tag is
+  freed into the register file word (four entries) that holds its next tag,
+  because the read data would be undefined.
+- When both lists of a register file ask, the one that did not get that
+  file's last read goes first. The load after a core reset ends with four
+  tags ready in every list and the last read of each file given to its odd
+  list.
+
+The merger reads the table for one completion a cycle, at the earliest in the
+cycle after its handshake. When the RDMA and TCP streams hand over in the same
+cycle, the stream not read last goes first. A final completion frees its tag
+two cycles after that read. For example, tag 512 from list 2 can leave while
+list 1 still holds tag 308, when the ready tags of list 1 have run out
+because list 0 shares its refill reads, or when the merger reads bank 1 in
+that cycle. Hand-backs and given-up retries also take and free
+tags, but out of sight of the ports, so the order can only be followed from
+the ports until the first of them.
+
 .. list-table:: Sub-command table entry (64 bits)
    :header-rows: 1
 
@@ -537,6 +567,20 @@ the always-on registers toggle. Wide datapath registers also get enable-based
 gates from synthesis. Those are ``ICGx1_ASAP7_75t_L`` and the unit and SRAM
 gates are ``ICGx2_ASAP7_75t_L``, the LVT versions of the cells, because every
 clock cell in the block is LVT. ``SE`` is ``scan_mode``.
+
+Each SRAM gate is enabled by its own SRAM's access, that is a read or a write
+of a register file, or ``ce_in`` of a single-port macro. Two rules follow,
+and the idle power depends on both:
+
+- With ``scan_mode`` at 0, ``SE`` is 0 at every gate, so no gate is held
+  open in the functional mode.
+- With ``scan_mode`` at 0, an SRAM clock pin rises only in a cycle in which
+  that SRAM is read or written. An idle block therefore clocks no SRAM.
+
+The rules cannot be seen at the ports, because an SRAM that is clocked
+without an access keeps its contents and its read data is used only in the
+cycle after a read. They are checked on the RTL by watchers bound into the
+SRAM models and the gate cells, outside the sign-off testbench.
 
 Scan
 ----

@@ -59,20 +59,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = flow/hooks/post_cts.tcl
 # Hold inside a block reads a few ps worse in flat timing of the top. A
-# margin of 20 ps took 9,733 hold buffers at the tree against 2,964 for
+# margin of 20 ps logged 9,733 hold buffers at the tree against 2,964 for
 # 10 ps, so the few misses that routing adds are left to flow/eco.tcl.
 export HOLD_SLACK_MARGIN = 10
 # The first routed pass ended 5% over the slew limit on long scan nets.
 export SLEW_MARGIN = 10
-
-# routing
-# The overflow over the sensor pins (flow/hooks/pre_grt.tcl) never clears,
-# so the router stops its extra iterations after 10 rather than 30.
-export PRE_GLOBAL_ROUTE_TCL = flow/hooks/pre_grt.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
-# ASAP7 has no antenna rules. With the sensor overflow accepted, the global
-# routes were gone after the antenna step (EST-0005), so it is skipped there.
-export SKIP_ANTENNA_REPAIR = 1
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -61,8 +61,8 @@ class Floorplan:
     def snap(self, value):
         return round(value * self.dbu) / self.dbu
 
-    def on_track(self, inst, y, upward):
-        """Bottom edge that puts the macro's signal pins on the tracks of their layer."""
+    def on_track(self, inst, x, y, upward):
+        """Corner that puts the macro's signal pins on the tracks of their layer."""
         for term in inst.getMaster().getMTerms():
             if term.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -70,16 +70,20 @@ class Floorplan:
                 for shape in pin.getGeometry():
                     layer = shape.getTechLayer()
                     grid = self.block.findTrackGrid(layer)
+                    if layer.getDirection() == "VERTICAL":
+                        origin, _, step = grid.getGridPatternX(0)
+                        pin_middle = (shape.xMin() + shape.xMax()) / 2
+                        steps = math.floor((x * self.dbu + pin_middle - origin) / step)
+                        return (origin + steps * step - pin_middle) / self.dbu, self.snap(y)
                     origin, _, step = grid.getGridPatternY(0)
                     pin_middle = (shape.yMin() + shape.yMax()) / 2
                     steps = (y * self.dbu + pin_middle - origin) / step
                     steps = math.ceil(steps) if upward else math.floor(steps)
-                    return (origin + steps * step - pin_middle) / self.dbu
-        return self.snap(y)
+                    return self.snap(x), (origin + steps * step - pin_middle) / self.dbu
+        return self.snap(x), self.snap(y)
 
     def place(self, inst, x, y, orient, upward=True):
-        x = self.snap(self.x0 + x)
-        y = self.on_track(inst, self.y0 + y, upward)
+        x, y = self.on_track(inst, self.x0 + x, self.y0 + y, upward)
         self.commands.append(
             f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient}")
         width, height = self.size(inst)

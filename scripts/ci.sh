@@ -22,6 +22,7 @@ step() {
 step function make --no-print-directory function
 step flow make --no-print-directory -f flow/flow.mk ci-flow
 step early make --no-print-directory early
+step clock-gating make --no-print-directory clock-gating
 step xprop make --no-print-directory xprop
 
 echo "ci: $passed passed, $failed failed"

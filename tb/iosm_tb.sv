@@ -106,6 +106,10 @@ module iosm_tb;
   // the context sweep and free-list load after a core reset
   localparam int INIT_CYCLES = 128;
 
+  // the load, the reset synchronizer and the eight reads that fill the
+  // fronts of the free lists
+  localparam int POOL_SETTLE = INIT_CYCLES + 24;
+
   // retry FIFO and retry SRAM together
   localparam int RETRY_ROOM = 8 + 256;
 
@@ -360,6 +364,33 @@ module iosm_tb;
   int next_gen [1024];
   bit gen_known [1024];
 
+  // Free lists as the block keeps them: up to four tags ready in front of
+  // each list, the rest in its register file, one refill read in flight for
+  // each pair of lists. serve_known drops when the block may take or free a
+  // tag out of sight of the ports (a hand-back or a given-up retry), and a
+  // core reset restores it.
+  int pool_ready [4][$];
+  int pool_stored [4][$];
+  int pool_head [4];
+  int pool_tail [4];
+  bit pool_even_last [2];
+  bit pool_arriving [2];
+  int pool_arriving_list [2];
+  int pool_arriving_tag [2];
+  bit serve_known = 0;
+  bit serve_pending = 0;
+  int taken_tag = -1;
+  int serve_checked = 0;
+
+  // table reads of the merger and the frees that follow them, by cycle
+  logic [3:0] merge_banks [longint];
+  int merge_frees [longint];
+  longint merge_next = 0;
+  int merge_last_stream = 1;
+  int handover_stream [$];
+  int handover_tag [$];
+  bit handover_frees [$];
+
   // host
   int submit_queue [$];
   int cqe_ready_percent = 100;
@@ -502,6 +533,9 @@ module iosm_tb;
     inst_sqe[index] = sqe;
     inst_relaxed[index] = 0;
     inst_force_pathing[index] = force_pathing_next;
+    if (force_pathing_next) begin
+      serve_lost();
+    end
     inst_pieces_decide[index] = 0;
     force_pathing_next = 0;
     inst_first_sub[index] = -1;
@@ -521,6 +555,9 @@ module iosm_tb;
     inst_state[index] = PARENT_ACCEPTED;
     inst_accept[index] = cycle;
     accepted_since_reset++;
+    if (template_count(inst_template[index]) == 0) begin
+      serve_lost();
+    end
     if (relax_open || cycle <= relax_until) begin
       inst_relaxed[index] = 1;
     end
@@ -600,6 +637,7 @@ module iosm_tb;
 
     // hand-backs of pieces never sent consume tags the bench never saw
     if (unissued) begin
+      serve_lost();
       for (int tag = 0; tag < 1024; tag++) begin
         if (!tag_busy[tag]) begin
           gen_known[tag] = 0;
@@ -728,6 +766,8 @@ module iosm_tb;
         fail($sformatf("tag %0d issued with generation %0d, expected %0d", tag, gen,
                        next_gen[tag]));
       end
+      taken_tag = tag;
+      serve_pending = 0;
       piece.state = PIECE_ISSUED;
       piece.tag = tag;
       piece.gen = gen;
@@ -772,6 +812,141 @@ module iosm_tb;
     end
     if (credit_mode == 0) begin
       credit_due[path].push_back(cycle + longint'($urandom_range(1, 4)));
+    end
+  endtask
+
+  // Tag order
+  //
+  // Once the load that follows a core reset has settled, each list holds its
+  // 256 tags in increasing order with the first four ready, and the last
+  // refill read of each register file went to the odd list. A sub-command
+  // issued before then leaves the order unchecked until the next core reset.
+  task automatic serve_lost();
+    serve_known = 0;
+    serve_pending = 0;
+  endtask
+
+  task automatic pool_reset();
+    for (int list = 0; list < 4; list++) begin
+      pool_ready[list].delete();
+      pool_stored[list].delete();
+      for (int tag = 256 * list; tag < 256 * list + 256; tag++) begin
+        if (tag < 256 * list + 4) begin
+          pool_ready[list].push_back(tag);
+        end else begin
+          pool_stored[list].push_back(tag);
+        end
+      end
+      pool_head[list] = 4;
+      pool_tail[list] = 256;
+    end
+    for (int file = 0; file < 2; file++) begin
+      pool_even_last[file] = 0;
+      pool_arriving[file] = 0;
+    end
+    merge_banks.delete();
+    merge_frees.delete();
+    merge_next = 0;
+    merge_last_stream = 1;
+    serve_known = 1;
+    serve_pending = 0;
+  endtask
+
+  // The merger reads the table one completion a cycle, at the earliest in the
+  // cycle after the handshake. When both streams hand over together, the one
+  // not read last goes first. The tag returns to its list two cycles after
+  // the read.
+  task automatic schedule_table_reads();
+    int order [$];
+    for (int i = 0; i < handover_stream.size(); i++) begin
+      order.push_back(i);
+    end
+    if (order.size() == 2 && handover_stream[0] == merge_last_stream) begin
+      order = '{1, 0};
+    end
+    foreach (order[n]) begin
+      int i = order[n];
+      longint slot = merge_next > cycle + 1 ? merge_next : cycle + 1;
+      merge_next = slot + 1;
+      merge_banks[slot] = 4'(1 << (handover_tag[i] / 256));
+      if (handover_frees[i]) begin
+        merge_frees[slot + 2] = handover_tag[i];
+      end
+      merge_last_stream = handover_stream[i];
+    end
+  endtask
+
+  // One cycle of the free lists. A new sub-command takes the front tag of the
+  // lowest list with a tag ready whose table bank the merger is not reading.
+  // A list asks for a refill read while it has fewer than four tags ready or
+  // arriving and more in its register file, except in a cycle that frees a
+  // tag into the word that holds its next one. The two lists of a register
+  // file take turns when both ask, and a tag read in one cycle is ready in
+  // the next but one.
+  task automatic pool_cycle(longint now);
+    logic [3:0] busy = merge_banks.exists(now) ? merge_banks[now] : '0;
+    int freed = merge_frees.exists(now) ? merge_frees[now] : -1;
+    bit wanted [4];
+    bit serve_odd [2];
+    bit read [2];
+    int chosen = -1;
+    merge_banks.delete(now);
+    merge_frees.delete(now);
+    if (!serve_known) begin
+      return;
+    end
+
+    for (int list = 0; list < 4; list++) begin
+      if (chosen < 0 && pool_ready[list].size() > 0 && !busy[list]) begin
+        chosen = list;
+      end
+    end
+    if (taken_tag >= 0) begin
+      if (chosen < 0) begin
+        fail($sformatf("tag %0d issued while no free list had a tag ready", taken_tag));
+        serve_lost();
+        return;
+      end
+      if (pool_ready[chosen][0] != taken_tag) begin
+        fail($sformatf("tag %0d issued, the serve order gives tag %0d from list %0d", taken_tag,
+                       pool_ready[chosen][0], chosen));
+        serve_lost();
+        return;
+      end
+      serve_checked++;
+    end
+
+    for (int list = 0; list < 4; list++) begin
+      int filled = pool_ready[list].size();
+      bit pushed = freed >= 0 && freed / 256 == list;
+      if (pool_arriving[list / 2] && pool_arriving_list[list / 2] == list) begin
+        filled++;
+      end
+      wanted[list] = pool_stored[list].size() > 0 && filled < 4
+                   && !(pushed && (pool_tail[list] / 4) % 64 == (pool_head[list] / 4) % 64);
+    end
+
+    if (taken_tag >= 0) begin
+      void'(pool_ready[chosen].pop_front());
+    end
+    for (int file = 0; file < 2; file++) begin
+      if (pool_arriving[file]) begin
+        pool_ready[pool_arriving_list[file]].push_back(pool_arriving_tag[file]);
+      end
+      serve_odd[file] = wanted[2 * file + 1] && (!wanted[2 * file] || pool_even_last[file]);
+      read[file] = wanted[2 * file] || wanted[2 * file + 1];
+      pool_arriving[file] = read[file];
+      if (read[file]) begin
+        int list = 2 * file + int'(serve_odd[file]);
+        pool_arriving_list[file] = list;
+        pool_arriving_tag[file] = pool_stored[list].pop_front();
+        pool_head[list] = (pool_head[list] + 1) % 512;
+        pool_even_last[file] = !serve_odd[file];
+      end
+    end
+    if (freed >= 0) begin
+      pool_stored[freed / 256].push_back(freed);
+      pool_tail[freed / 256] = (pool_tail[freed / 256] + 1) % 512;
     end
   endtask
 
@@ -903,6 +1078,9 @@ module iosm_tb;
       tcp_cqe_valid <= 1'b0;
     end
     merged_total++;
+    handover_stream.push_back(stream);
+    handover_tag.push_back(job.tag);
+    handover_frees.push_back(1'b0);
     if (job.bogus) begin
       dropped_total++;
       if (bogus_waiting.exists(key)) begin
@@ -934,6 +1112,7 @@ module iosm_tb;
       retries_waiting++;
       failure_count[job.path]++;
       piece.state = PIECE_FAILED;
+      serve_lost();
       if (path_up[job.path]) begin
         path_up[job.path] = 0;
         down_cycle[job.path] = cycle;
@@ -949,6 +1128,7 @@ module iosm_tb;
       end
       piece.state = PIECE_DONE;
       tag_busy[piece.tag] = 0;
+      handover_frees[handover_frees.size() - 1] = 1'b1;
       next_gen[piece.tag] = (piece.gen + 1) % 64;
       gen_known[piece.tag] = 1;
       if (record[211]) begin
@@ -1004,6 +1184,8 @@ module iosm_tb;
       next_gen[tag] = 0;
       gen_known[tag] = 1;
     end
+    serve_lost();
+    serve_pending = 1;
     for (int p = 0; p < PATHS; p++) begin
       bench_credit[p] = 0;
       to_give[p] = 0;
@@ -1090,6 +1272,17 @@ module iosm_tb;
     if (core_reset_edges == 4) begin
       core_flush();
     end
+    if (core_rst_n && serve_pending && core_release_edges == POOL_SETTLE) begin
+      pool_reset();
+    end
+    if (core_rst_n && core_outputs_known) begin
+      schedule_table_reads();
+      pool_cycle(cycle - 1);
+    end
+    taken_tag = -1;
+    handover_stream.delete();
+    handover_tag.delete();
+    handover_frees.delete();
 
     // idle: nothing may move
     if (idle_check) begin
@@ -1235,6 +1428,7 @@ module iosm_tb;
 
   // relax parents in flight: they may end with the pathing error
   task automatic relax_parents();
+    serve_lost();
     for (int i = 0; i < INSTANCES; i++) begin
       if (inst_state[i] == PARENT_ACCEPTED) begin
         inst_relaxed[i] = 1;
@@ -2462,6 +2656,7 @@ module iosm_tb;
     $display("%0d parent CQEs, %0d sub-SQEs, %0d sub-completions taken (%0d of them dropped as stale)",
              cqes_total, issued_total, merged_total, dropped_total);
     $display("latest sub-SQE on a failed path: %0d cycles after the failure", worst_down_send);
+    $display("%0d new tags checked against the serve order", serve_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
