@@ -139,6 +139,22 @@ Neither SDC sets a limit on clock-path slew (``set_max_transition
 -clock_path``), so the project has no clock slew script. The slew at the clock
 pins is held by ``signoff`` itself (60 ps at TT for ASAP7).
 
+Clock gating on the RTL
+-----------------------
+
+Two gating rules of the specification (Clock gating) cannot be seen at the
+ports: an SRAM clock pin rises only in a cycle in which that SRAM is read or
+written, and no gate's ``SE`` is high while ``scan_mode`` is 0. The sign-off
+testbench may not look inside ``dut``, so ``tb/clock_gating.sh`` (``make
+clock-gating``, part of ``make ci``) builds a second top around it with
+watchers bound into the four SRAM models and the ``ICGx2`` gate cell, and
+runs every bench run on the RTL. A run fails on the first stray SRAM edge or
+high ``SE``, and it also counts the SRAM edges of the ``test=idle`` window.
+The check runs on the RTL only. On a netlist the gates from synthesis are
+``ICGx1`` cells without a watcher. It was seen to fail on RTL copies with a
+parent-context SRAM gate's enable or ``SE`` stuck at 1 (12 of 12 runs each,
+``runs/18_mutants.rst``).
+
 Results
 -------
 

@@ -6,7 +6,9 @@ requirements and working concrete cases through it. Each row below is a
 failing case that was shown on paper, the fix that is now in the
 specification, and the test or run that covers it. Rows R1 to R10 come from
 the first review, rows C1 to C6 from a second one, and row M1 from the Murphi
-message model.
+message model. Rows L1 to L6 come from reading the signed-off third-pass
+layout and its records; their fixes are in the flow, the sensor view or the
+testbench rather than the specification's architecture.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,56 @@ message model.
      - The issue unit writes the table entry with the next generation before
        it hands a retried tag back.
      - Murphi message model (``HANDBACK_KEEPS_GENERATION`` shows the case)
+   * - L1
+     - The sensor's 18 signal pins are M6 bars on neighbouring tracks across
+       its whole width. The gcells at their west end have no M6 track for a
+       second net, and global route ends with 4 overflows that the flow
+       accepts with ``-allow_congestion``, fewer congestion iterations and no
+       antenna repair.
+     - medium
+     - Short M7 pin stubs eight tracks apart on the sensor's north edge, the
+       sensor placed on the M7 tracks, and all three settings removed.
+     - ``runs/17_sensor_pins.rst`` (global route, 0 overflow at 30
+       iterations) and the release run in ``runs/19_release_run.rst``
+   * - L2
+     - Mutant 19: a parent-context SRAM gate's enable stuck at 1. The SRAM
+       is clocked without an access, which no port shows, only the power.
+     - low
+     - No RTL change. The specification (Clock gating) states that an SRAM
+       clock rises only with an access.
+     - ``make clock-gating`` (RTL only, outside the sign-off testbench,
+       in CI), ``runs/18_mutants.rst``
+   * - L3
+     - Mutant 22: ``SE`` of a parent-context SRAM gate stuck at 1, so the
+       gate is held open in the functional mode.
+     - low
+     - No RTL change. The specification (Clock gating) states that ``SE`` is
+       0 at every gate with ``scan_mode`` at 0.
+     - ``make clock-gating``, ``runs/18_mutants.rst``
+   * - L4
+     - Mutant 28: the tag pool's refill priority swapped. Which tags leave
+       changes at the ports, but the specification left the order free, so
+       the testbench accepted both.
+     - low
+     - The specification (tag pool) states the serve order of the RTL. The
+       testbench keeps a cycle model of the free lists and checks every tag.
+     - ``test=workload`` (caught in sign-off's mutant run),
+       ``runs/18_mutants.rst``
+   * - L5
+     - The tree stage adds about 3,000 hold buffers (6% of the cells), and
+       sign-off counts 9,520 excepted endpoints against 33,807 timed, with
+       no breakdown by cause.
+     - low
+     - Breakdown by path class and by exception. No class holds half of the
+       buffers, and reordering the scan chains by tree branch would save 11%
+       of them, which the flow does not take yet. The shift SDC now gives
+       the true reason for its reset exception.
+     - ``scripts/hold_report.py``, ``runs/15_holds_and_exceptions.rst``
+   * - L6
+     - The signed-off database has +13.1 ps of setup at SS and +4.7 ps of
+       hold at FF, and flat timing at the DPU top reads hold a few ps
+       worse than the block alone.
+     - medium
+     - The routed ECO repairs hold with a 5 ps margin and setup with 5 ps.
+       The integration notes give the block's hold figure to check flat.
+     - release run (``runs/19_release_run.rst``), :doc:`integration`
