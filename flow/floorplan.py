@@ -14,6 +14,7 @@ BACK_GAP = 2.0
 MIN_CHANNEL = 4.0
 SENSOR_HALO = 4.0
 SENSOR_CLEARANCE = 1.0
+SENSOR_TRACK_ROOM = 0.1
 MOUTH_DEPTH = 10.0
 PIN_LENGTH = 0.2
 CORNER_KEEP = 3.0
@@ -73,7 +74,7 @@ class Floorplan:
                     if layer.getDirection() == "VERTICAL":
                         origin, _, step = grid.getGridPatternX(0)
                         pin_middle = (shape.xMin() + shape.xMax()) / 2
-                        steps = math.floor((x * self.dbu + pin_middle - origin) / step)
+                        steps = math.ceil((x * self.dbu + pin_middle - origin) / step)
                         return (origin + steps * step - pin_middle) / self.dbu, self.snap(y)
                     origin, _, step = grid.getGridPatternY(0)
                     pin_middle = (shape.yMin() + shape.yMax()) / 2
@@ -128,7 +129,9 @@ class Floorplan:
         ring_width = sum(self.size(i)[0] for i in ring)
         retry_width = self.size(retry)[0]
         sensor_width, sensor_height = self.size(sensor)
-        column = max(retry_width, sensor_width + SENSOR_HALO)
+        # The sensor moves up to one M7 pitch east onto the tracks, so its
+        # column has room for that and its west halo stays clear of the ring.
+        column = max(retry_width, sensor_width + SENSOR_HALO + SENSOR_TRACK_ROOM)
         context_width = self.size(context[0])[0] * 2
         table_width = self.size(table[0])[0] * 2
         fixed = ring_width + column + context_width + table_width + BACK_GAP

@@ -17,9 +17,20 @@ gcells and is reached straight down M7 across the keep-out. The sensor's
 Liberty, model and supply pins are unchanged, and the keep-out still holds
 obstructions on M1 to M5 over the sensor and its 4 um halo.
 ``flow/floorplan.py`` now places a macro whose pins are on a vertical layer
-on that layer's tracks (the sensor moved 0.059 um west and 0.008 um down).
-The bump list in ``signoff/iosm.toml`` was written again by
-``flow/power_sources.py`` from the new floorplan.
+on that layer's tracks. The first version rounded the sensor's place west,
+by 0.059 um, and the floorplan check of CI failed on it, because the sensor's
+west halo ends exactly at the edge of the 4 um retry channel:
+
+.. code-block:: text
+
+   FAIL  sensor halo of 4 um free of cells (ring.g_ring_ram\[1\].u_ram.ram)
+
+The sensor is now rounded east, and its column is 0.1 um wider, so that the
+east halo stays clear of the parent context too (4.07 um). It sits at
+43.968 um, 0.005 um east of its old place and 0.008 um lower. The VDDA bump
+points in ``signoff/iosm.toml`` were written again by
+``flow/power_sources.py`` from the new floorplan. The global route below ran
+on the first version, whose sensor stood 0.064 um further west.
 
 All three settings are gone from ``flow/config.mk``, together with
 ``flow/hooks/pre_grt.tcl``. Global route of the new clock-tree database, at

@@ -315,4 +315,4 @@ reason = "scan_mode bypasses each reset synchronizer, so the raw reset ports dri
 [power]
 sources.VDD = [["M9", 14.080, 2.071], ["M9", 14.080, 4.071], ["M9", 14.080, 6.071], ["M9", 14.080, 8.071], ["M9", 14.080, 10.071], ["M9", 14.080, 12.071], ["M9", 8.080, 2.071], ["M9", 8.080, 4.071], ["M9", 8.080, 6.071], ["M9", 8.080, 8.071], ["M9", 8.080, 10.071], ["M9", 8.080, 12.071], ["M9", 2.080, 2.071], ["M9", 2.080, 4.071], ["M9", 2.080, 6.071], ["M9", 2.080, 8.071], ["M9", 2.080, 10.071], ["M9", 2.080, 12.071], ["M9", 14.080, 78.080], ["M9", 14.080, 80.080], ["M9", 14.080, 82.080], ["M9", 14.080, 84.080], ["M9", 14.080, 86.080], ["M9", 14.080, 88.080], ["M9", 14.080, 90.080], ["M9", 14.080, 92.080], ["M9", 8.080, 78.080], ["M9", 8.080, 80.080], ["M9", 8.080, 82.080], ["M9", 8.080, 84.080], ["M9", 8.080, 86.080], ["M9", 8.080, 88.080], ["M9", 8.080, 90.080], ["M9", 8.080, 92.080], ["M9", 2.080, 78.080], ["M9", 2.080, 80.080], ["M9", 2.080, 82.080], ["M9", 2.080, 84.080], ["M9", 2.080, 86.080], ["M9", 2.080, 88.080], ["M9", 2.080, 90.080], ["M9", 2.080, 92.080], ["M9", 14.080, 158.080], ["M9", 14.080, 160.080], ["M9", 14.080, 162.080], ["M9", 14.080, 164.080], ["M9", 14.080, 166.080], ["M9", 14.080, 168.080], ["M9", 14.080, 170.080], ["M9", 14.080, 172.080], ["M9", 8.080, 158.080], ["M9", 8.080, 160.080], ["M9", 8.080, 162.080], ["M9", 8.080, 164.080], ["M9", 8.080, 166.080], ["M9", 8.080, 168.080], ["M9", 8.080, 170.080], ["M9", 8.080, 172.080], ["M9", 2.080, 158.080], ["M9", 2.080, 160.080], ["M9", 2.080, 162.080], ["M9", 2.080, 164.080], ["M9", 2.080, 166.080], ["M9", 2.080, 168.080], ["M9", 2.080, 170.080], ["M9", 2.080, 172.080], ["M9", 50.080, 38.080], ["M9", 50.080, 40.080], ["M9", 50.080, 42.080], ["M9", 50.080, 44.080], ["M9", 50.080, 46.080], ["M9", 50.080, 48.080], ["M9", 50.080, 50.080], ["M9", 50.080, 52.080], ["M9", 44.080, 38.080], ["M9", 44.080, 40.080], ["M9", 44.080, 42.080], ["M9", 44.080, 44.080], ["M9", 44.080, 46.080], ["M9", 44.080, 48.080], ["M9", 44.080, 50.080], ["M9", 44.080, 52.080], ["M9", 50.080, 118.080], ["M9", 50.080, 120.080], ["M9", 50.080, 122.080], ["M9", 50.080, 124.080], ["M9", 50.080, 126.080], ["M9", 50.080, 128.080], ["M9", 50.080, 130.080], ["M9", 50.080, 132.080], ["M9", 44.080, 118.080], ["M9", 44.080, 120.080], ["M9", 44.080, 122.080], ["M9", 44.080, 124.080], ["M9", 44.080, 126.080], ["M9", 44.080, 128.080], ["M9", 44.080, 130.080], ["M9", 44.080, 132.080], ["M9", 50.080, 198.080], ["M9", 50.080, 200.080], ["M9", 50.080, 202.080], ["M9", 50.080, 204.080], ["M9", 50.080, 206.080], ["M9", 50.080, 208.080], ["M9", 50.080, 210.080], ["M9", 50.080, 212.080], ["M9", 44.080, 198.080], ["M9", 44.080, 200.080], ["M9", 44.080, 202.080], ["M9", 44.080, 204.080], ["M9", 44.080, 206.080], ["M9", 44.080, 208.080], ["M9", 44.080, 210.080], ["M9", 44.080, 212.080], ["M9", 92.080, 2.071], ["M9", 92.080, 4.071], ["M9", 92.080, 6.071], ["M9", 92.080, 8.071], ["M9", 92.080, 10.071], ["M9", 92.080, 12.071], ["M9", 86.080, 2.071], ["M9", 86.080, 4.071], ["M9", 86.080, 6.071], ["M9", 86.080, 8.071], ["M9", 86.080, 10.071], ["M9", 86.080, 12.071], ["M9", 92.080, 78.080], ["M9", 92.080, 80.080], ["M9", 92.080, 82.080], ["M9", 92.080, 84.080], ["M9", 92.080, 86.080], ["M9", 92.080, 88.080], ["M9", 92.080, 90.080], ["M9", 92.080, 92.080], ["M9", 86.080, 78.080], ["M9", 86.080, 80.080], ["M9", 86.080, 82.080], ["M9", 86.080, 84.080], ["M9", 86.080, 86.080], ["M9", 86.080, 88.080], ["M9", 86.080, 90.080], ["M9", 86.080, 92.080], ["M9", 92.080, 158.080], ["M9", 92.080, 160.080], ["M9", 92.080, 162.080], ["M9", 92.080, 164.080], ["M9", 92.080, 166.080], ["M9", 92.080, 168.080], ["M9", 92.080, 170.080], ["M9", 92.080, 172.080], ["M9", 86.080, 158.080], ["M9", 86.080, 160.080], ["M9", 86.080, 162.080], ["M9", 86.080, 164.080], ["M9", 86.080, 166.080], ["M9", 86.080, 168.080], ["M9", 86.080, 170.080], ["M9", 86.080, 172.080], ["M9", 134.080, 38.080], ["M9", 134.080, 40.080], ["M9", 134.080, 42.080], ["M9", 134.080, 44.080], ["M9", 134.080, 46.080], ["M9", 134.080, 48.080], ["M9", 134.080, 50.080], ["M9", 134.080, 52.080], ["M9", 128.080, 38.080], ["M9", 128.080, 40.080], ["M9", 128.080, 42.080], ["M9", 128.080, 44.080], ["M9", 128.080, 46.080], ["M9", 128.080, 48.080], ["M9", 128.080, 50.080], ["M9", 128.080, 52.080], ["M9", 122.080, 38.080], ["M9", 122.080, 40.080], ["M9", 122.080, 42.080], ["M9", 122.080, 44.080], ["M9", 122.080, 46.080], ["M9", 122.080, 48.080], ["M9", 122.080, 50.080], ["M9", 122.080, 52.080], ["M9", 134.080, 118.080], ["M9", 134.080, 120.080], ["M9", 134.080, 122.080], ["M9", 134.080, 124.080], ["M9", 134.080, 126.080], ["M9", 134.080, 128.080], ["M9", 134.080, 130.080], ["M9", 134.080, 132.080], ["M9", 128.080, 118.080], ["M9", 128.080, 120.080], ["M9", 128.080, 122.080], ["M9", 128.080, 124.080], ["M9", 128.080, 126.080], ["M9", 128.080, 128.080], ["M9", 128.080, 130.080], ["M9", 128.080, 132.080], ["M9", 122.080, 118.080], ["M9", 122.080, 120.080], ["M9", 122.080, 122.080], ["M9", 122.080, 124.080], ["M9", 122.080, 126.080], ["M9", 122.080, 128.080], ["M9", 122.080, 130.080], ["M9", 122.080, 132.080], ["M9", 134.080, 198.080], ["M9", 134.080, 200.080], ["M9", 134.080, 202.080], ["M9", 134.080, 204.080], ["M9", 134.080, 206.080], ["M9", 134.080, 208.080], ["M9", 134.080, 210.080], ["M9", 134.080, 212.080], ["M9", 128.080, 198.080], ["M9", 128.080, 200.080], ["M9", 128.080, 202.080], ["M9", 128.080, 204.080], ["M9", 128.080, 206.080], ["M9", 128.080, 208.080], ["M9", 128.080, 210.080], ["M9", 128.080, 212.080], ["M9", 122.080, 198.080], ["M9", 122.080, 200.080], ["M9", 122.080, 202.080], ["M9", 122.080, 204.080], ["M9", 122.080, 206.080], ["M9", 122.080, 208.080], ["M9", 122.080, 210.080], ["M9", 122.080, 212.080]]
 sources.VSS = [["M9", 11.080, 38.080], ["M9", 11.080, 40.080], ["M9", 11.080, 42.080], ["M9", 11.080, 44.080], ["M9", 11.080, 46.080], ["M9", 11.080, 48.080], ["M9", 11.080, 50.080], ["M9", 11.080, 52.080], ["M9", 5.080, 38.080], ["M9", 5.080, 40.080], ["M9", 5.080, 42.080], ["M9", 5.080, 44.080], ["M9", 5.080, 46.080], ["M9", 5.080, 48.080], ["M9", 5.080, 50.080], ["M9", 5.080, 52.080], ["M9", 11.080, 118.080], ["M9", 11.080, 120.080], ["M9", 11.080, 122.080], ["M9", 11.080, 124.080], ["M9", 11.080, 126.080], ["M9", 11.080, 128.080], ["M9", 11.080, 130.080], ["M9", 11.080, 132.080], ["M9", 5.080, 118.080], ["M9", 5.080, 120.080], ["M9", 5.080, 122.080], ["M9", 5.080, 124.080], ["M9", 5.080, 126.080], ["M9", 5.080, 128.080], ["M9", 5.080, 130.080], ["M9", 5.080, 132.080], ["M9", 11.080, 198.080], ["M9", 11.080, 200.080], ["M9", 11.080, 202.080], ["M9", 11.080, 204.080], ["M9", 11.080, 206.080], ["M9", 11.080, 208.080], ["M9", 11.080, 210.080], ["M9", 11.080, 212.080], ["M9", 5.080, 198.080], ["M9", 5.080, 200.080], ["M9", 5.080, 202.080], ["M9", 5.080, 204.080], ["M9", 5.080, 206.080], ["M9", 5.080, 208.080], ["M9", 5.080, 210.080], ["M9", 5.080, 212.080], ["M9", 53.080, 78.080], ["M9", 53.080, 80.080], ["M9", 53.080, 82.080], ["M9", 53.080, 84.080], ["M9", 53.080, 86.080], ["M9", 53.080, 88.080], ["M9", 53.080, 90.080], ["M9", 53.080, 92.080], ["M9", 47.080, 78.080], ["M9", 47.080, 80.080], ["M9", 47.080, 82.080], ["M9", 47.080, 84.080], ["M9", 47.080, 86.080], ["M9", 47.080, 88.080], ["M9", 47.080, 90.080], ["M9", 47.080, 92.080], ["M9", 53.080, 158.080], ["M9", 53.080, 160.080], ["M9", 53.080, 162.080], ["M9", 53.080, 164.080], ["M9", 53.080, 166.080], ["M9", 53.080, 168.080], ["M9", 53.080, 170.080], ["M9", 53.080, 172.080], ["M9", 47.080, 158.080], ["M9", 47.080, 160.080], ["M9", 47.080, 162.080], ["M9", 47.080, 164.080], ["M9", 47.080, 166.080], ["M9", 47.080, 168.080], ["M9", 47.080, 170.080], ["M9", 47.080, 172.080], ["M9", 95.080, 38.080], ["M9", 95.080, 40.080], ["M9", 95.080, 42.080], ["M9", 95.080, 44.080], ["M9", 95.080, 46.080], ["M9", 95.080, 48.080], ["M9", 95.080, 50.080], ["M9", 95.080, 52.080], ["M9", 89.080, 38.080], ["M9", 89.080, 40.080], ["M9", 89.080, 42.080], ["M9", 89.080, 44.080], ["M9", 89.080, 46.080], ["M9", 89.080, 48.080], ["M9", 89.080, 50.080], ["M9", 89.080, 52.080], ["M9", 83.080, 38.080], ["M9", 83.080, 40.080], ["M9", 83.080, 42.080], ["M9", 83.080, 44.080], ["M9", 83.080, 46.080], ["M9", 83.080, 48.080], ["M9", 83.080, 50.080], ["M9", 83.080, 52.080], ["M9", 95.080, 118.080], ["M9", 95.080, 120.080], ["M9", 95.080, 122.080], ["M9", 95.080, 124.080], ["M9", 95.080, 126.080], ["M9", 95.080, 128.080], ["M9", 95.080, 130.080], ["M9", 95.080, 132.080], ["M9", 89.080, 118.080], ["M9", 89.080, 120.080], ["M9", 89.080, 122.080], ["M9", 89.080, 124.080], ["M9", 89.080, 126.080], ["M9", 89.080, 128.080], ["M9", 89.080, 130.080], ["M9", 89.080, 132.080], ["M9", 83.080, 118.080], ["M9", 83.080, 120.080], ["M9", 83.080, 122.080], ["M9", 83.080, 124.080], ["M9", 83.080, 126.080], ["M9", 83.080, 128.080], ["M9", 83.080, 130.080], ["M9", 83.080, 132.080], ["M9", 95.080, 198.080], ["M9", 95.080, 200.080], ["M9", 95.080, 202.080], ["M9", 95.080, 204.080], ["M9", 95.080, 206.080], ["M9", 95.080, 208.080], ["M9", 95.080, 210.080], ["M9", 95.080, 212.080], ["M9", 89.080, 198.080], ["M9", 89.080, 200.080], ["M9", 89.080, 202.080], ["M9", 89.080, 204.080], ["M9", 89.080, 206.080], ["M9", 89.080, 208.080], ["M9", 89.080, 210.080], ["M9", 89.080, 212.080], ["M9", 83.080, 198.080], ["M9", 83.080, 200.080], ["M9", 83.080, 202.080], ["M9", 83.080, 204.080], ["M9", 83.080, 206.080], ["M9", 83.080, 208.080], ["M9", 83.080, 210.080], ["M9", 83.080, 212.080], ["M9", 131.080, 2.071], ["M9", 131.080, 4.071], ["M9", 131.080, 6.071], ["M9", 131.080, 8.071], ["M9", 131.080, 10.071], ["M9", 131.080, 12.071], ["M9", 125.080, 2.071], ["M9", 125.080, 4.071], ["M9", 125.080, 6.071], ["M9", 125.080, 8.071], ["M9", 125.080, 10.071], ["M9", 125.080, 12.071], ["M9", 131.080, 78.080], ["M9", 131.080, 80.080], ["M9", 131.080, 82.080], ["M9", 131.080, 84.080], ["M9", 131.080, 86.080], ["M9", 131.080, 88.080], ["M9", 131.080, 90.080], ["M9", 131.080, 92.080], ["M9", 125.080, 78.080], ["M9", 125.080, 80.080], ["M9", 125.080, 82.080], ["M9", 125.080, 84.080], ["M9", 125.080, 86.080], ["M9", 125.080, 88.080], ["M9", 125.080, 90.080], ["M9", 125.080, 92.080], ["M9", 131.080, 158.080], ["M9", 131.080, 160.080], ["M9", 131.080, 162.080], ["M9", 131.080, 164.080], ["M9", 131.080, 166.080], ["M9", 131.080, 168.080], ["M9", 131.080, 170.080], ["M9", 131.080, 172.080], ["M9", 125.080, 158.080], ["M9", 125.080, 160.080], ["M9", 125.080, 162.080], ["M9", 125.080, 164.080], ["M9", 125.080, 166.080], ["M9", 125.080, 168.080], ["M9", 125.080, 170.080], ["M9", 125.080, 172.080]]
-sources.VDDA = [["M9", 52.304, 1.880], ["M9", 52.304, 3.480], ["M9", 52.304, 5.080], ["M9", 48.304, 1.880], ["M9", 48.304, 3.480], ["M9", 48.304, 5.080], ["M9", 44.504, 1.680], ["M9", 44.504, 2.880], ["M9", 44.504, 4.080], ["M9", 44.504, 5.280]]
+sources.VDDA = [["M9", 52.368, 1.880], ["M9", 52.368, 3.480], ["M9", 52.368, 5.080], ["M9", 48.368, 1.880], ["M9", 48.368, 3.480], ["M9", 48.368, 5.080], ["M9", 44.568, 1.680], ["M9", 44.568, 2.880], ["M9", 44.568, 4.080], ["M9", 44.568, 5.280]]
