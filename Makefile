@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/iosm.toml
 PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 
-.PHONY: all ci function early cases clock-gating xprop model views signoff
+.PHONY: all ci function early cases clock-gating xprop model views readback signoff
 
 all: views
 
@@ -41,24 +41,48 @@ model:
 ci:
 	scripts/ci.sh
 
-# hand-off views: GDS, abstract, netlist, SPEF, SDC and a timing model per corner
-FINAL = build/flow/results/asap7/iosm/base/6_final
-VIEWS = build/views
+# hand-off views: GDS, abstract, netlist, SPEF, SDC and a timing model per
+# corner and mode, each model in its own session
+FINAL_DIR ?= build/flow/results/asap7/iosm/base
+FINAL = $(FINAL_DIR)/6_final
+VIEWS ?= build/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_THREADS ?= 2
 ORFS_PRINT = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow
 RAM_LIBS = $(foreach ram,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
 view_libs = $(filter %.lib %.lib.gz,$(shell $(ORFS_PRINT) print-$(1)_NLDM_LIB_FILES)) $(RAM_LIBS) macros/thermal_sensor_$(2).lib
-VIEW_ENV = IOSM_VIEWS=$(VIEWS) IOSM_FINAL_ODB=$(FINAL).odb IOSM_SDC=constraints/iosm_func.sdc \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+VIEW_LIBS_SS = $(call view_libs,WC,ss)
+VIEW_LIBS_TT = $(call view_libs,TC,tt)
+VIEW_LIBS_FF = $(call view_libs,BC,ff)
+# The sensor's LEF ships with the views, and the layout session stops if
+# its pins are not those that the database was built with.
+SENSOR_LEF ?= macros/thermal_sensor.lef
+VIEW_ENV = IOSM_VIEWS=$(VIEWS) IOSM_FINAL_ODB=$(FINAL).odb IOSM_SPEF=$(VIEWS)/iosm.spef IOSM_SENSOR_LEF=$(SENSOR_LEF)
 
 views: $(FINAL).odb
 	mkdir -p $(VIEWS)
 	cp $(FINAL).gds $(VIEWS)/iosm.gds
-	cp constraints/iosm_func.sdc $(VIEWS)/iosm.sdc
-	$(VIEW_ENV) IOSM_VIEW=layout IOSM_VIEW_LIBS="$(call view_libs,TC,tt)" openroad -exit -no_splash flow/views.tcl > $(VIEWS)/layout.log 2>&1
-	$(VIEW_ENV) IOSM_VIEW=slow IOSM_VIEW_LIBS="$(call view_libs,WC,ss)" openroad -exit -no_splash flow/views.tcl > $(VIEWS)/slow.log 2>&1
-	$(VIEW_ENV) IOSM_VIEW=typical IOSM_VIEW_LIBS="$(call view_libs,TC,tt)" openroad -exit -no_splash flow/views.tcl > $(VIEWS)/typical.log 2>&1
-	$(VIEW_ENV) IOSM_VIEW=fast IOSM_VIEW_LIBS="$(call view_libs,BC,ff)" openroad -exit -no_splash flow/views.tcl > $(VIEWS)/fast.log 2>&1
-	cp macros/thermal_sensor.lef macros/thermal_sensor_*.lib macros/thermal_sensor.v $(VIEWS)/
+	cp $(FINAL).v $(VIEWS)/iosm.v
+	cp $(FINAL).spef $(VIEWS)/iosm.spef
+	$(VIEW_ENV) IOSM_VIEW=layout IOSM_VIEW_LIBS="$(VIEW_LIBS_TT)" openroad -exit -no_splash -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS)/layout.log 2>&1 \
+	  || { tail -n 2 $(VIEWS)/layout.log; exit 1; }
+	set -e; for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    case $$corner in SS) libs="$(VIEW_LIBS_SS)";; TT) libs="$(VIEW_LIBS_TT)";; FF) libs="$(VIEW_LIBS_FF)";; esac; \
+	    $(VIEW_ENV) IOSM_VIEW=$$corner IOSM_MODE=$$mode IOSM_SDC=constraints/iosm_$$mode.sdc IOSM_VIEW_LIBS="$$libs" \
+	      openroad -exit -no_splash -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done
+	cp $(SENSOR_LEF) $(VIEWS)/thermal_sensor.lef
+	cp macros/thermal_sensor_ss.lib macros/thermal_sensor_tt.lib macros/thermal_sensor_ff.lib macros/thermal_sensor.v $(VIEWS)/
+
+# the views read back at a top of two instances, one corner per session
+READBACK ?= build/readback
+
+readback:
+	test -f $(VIEWS)/iosm.lef || $(MAKE) -f Makefile views
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/readback.py $(VIEWS) --work $(READBACK)
 
 $(FINAL).odb:
 	$(MAKE) -f Makefile final

@@ -1,10 +1,51 @@
 IOSM integration notes
 ======================
 
-These notes are for the DPU top. The DPU carries two instances of ``iosm``,
-one per 200G port. Each instance is a hard block with its own GDS, LEF
-abstract, Liberty timing model per corner, netlist, SPEF and SDC, built by
-``make views``.
+The DPU carries two instances of ``iosm``, one per 200G port. Each instance
+is a hard block of 150.012 x 238.68 um with its own GDS, LEF abstract,
+Liberty timing model per corner and mode, netlist, SPEF and boundary
+constraints. ``make views`` writes them into ``build/views/`` from the final
+database, and ``make readback`` reads them back at a small top of two
+instances. The views are generated and not committed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``iosm.gds``
+     - The block. The 17 SRAMs and the sensor are empty cells named
+       ``fakeregfile_128x64``, ``fakeram_256x128``, ``fakeram_256x64``,
+       ``fakeram7_256x32`` and ``thermal_sensor``, exactly as their masters,
+       so that the top's merge fills them with their layouts by name.
+   * - ``iosm.lef``
+     - Abstract: signal pins on their edges, power pins ``VDD``, ``VSS`` and
+       ``VDDA`` on M8 and M9, and the whole outline obstructed on M1 to M7.
+   * - ``iosm_func_ss.lib``, ``_tt``, ``_ff``, and ``iosm_shift_*.lib``
+     - Timing model at each corner and mode, each written in an OpenROAD
+       session of its own, from constraints without ``set_driving_cell``.
+       Its header names the database and marks the arcs that reach an SRAM
+       as estimates.
+   * - ``iosm_func_ss.sdc``, ``_tt``, ``_ff``, and ``iosm_shift_*.sdc``
+     - Boundary constraints to read with the model of the same name:
+       clocks, port delays, loads, case analysis and the reset bounds.
+   * - ``iosm_func_block.sdc``, ``iosm_shift_block.sdc``
+     - The block's own constraints without ``set_driving_cell``, with the
+       crossings and other exceptions inside the block, for flat timing. They
+       source ``sdc.tcl`` of the ``signoff`` installation.
+   * - ``iosm.v``
+     - Netlist of the routed block, without fill, tap and decap cells.
+   * - ``iosm.spef``
+     - Parasitics of the routed block, from the flow's final extraction with
+       the kit's rules (``rcx_patterns.rules``). ASAP7 has one RC set, so the
+       same SPEF serves SS, TT and FF.
+   * - ``thermal_sensor.lef``, ``thermal_sensor_ss.lib``, ``_tt``, ``_ff``,
+       ``thermal_sensor.v``
+     - The sensor's views as the block was built with them, copied from
+       ``macros/``.
 
 Neighbours
 ----------
@@ -12,7 +53,7 @@ Neighbours
 The host queue engine sits on the west side and shares ``core_clk``. It must
 send parents without a metadata pointer and without protection information
 (CDW2 to CDW5 and CDW13 to CDW15 are not carried to the sub-commands), and a
-read or write must move at most 2\ :sup:`24` - 1 bytes; a larger one completes
+read or write must move at most 2\ :sup:`24` - 1 bytes. A larger one completes
 with the invalid field status. The host queue engine is not reset by
 ``core_rst_n``. A core reset loses every parent that was accepted and not yet
 completed, so the host queue engine must treat the reset as an abort of those
@@ -24,63 +65,327 @@ credit counts in IOSM restart at 0 and the engines give their initial credits
 again after reset. An engine must return exactly one completion for each
 sub-SQE it accepted, with the sub-SQE's CID and the path ID in the SQ
 identifier field. After it has returned a path failure (status code type 3h)
-for a sub-command, it must discard any later response to that sub-command. The
-generation check in IOSM catches a stray late completion only within 64 uses
-of a tag, about 77 us at full rate, so this rule is what makes late
+for a sub-command, it must discard any later response to that sub-command.
+The generation check in IOSM catches a stray late completion only within 64
+uses of a tag, about 77 us at full rate, so this rule is what makes late
 completions safe.
 
 The AHB-Lite master and the fabric interconnect run on ``fabric_clk``. A
-transfer to a core register waits until the core answers. While the core is in
-reset, such a transfer ends with an ERROR response. After a fabric reset the
-slave answers ERROR for two cycles, so a transfer caught by the reset ends in
-error rather than with a false OKAY.
-
-Clocks and resets
------------------
-
-``core_clk``, ``fabric_clk`` and ``ref_clk`` are asynchronous to each other.
-``core_clk`` enters on the south edge, the other two on the north edge. Each
-reset is active low, may be asserted and released at any time, and must stay
-low for at least four cycles of its own clock (see :doc:`spec`). All three
-clocks must run while a reset is asserted, because reset assertion is
-synchronized.
-
-Power
------
-
-VDD and VSS come from flip-chip bumps on a 40 um pitch, alternating, onto the
-M8 and M9 mesh. The thermal sensor has its own analog supply ``VDDA`` at core
-voltage from its own bump above the sensor; VSS is shared. The static drop
-limit is 2% per rail inside the block, which is the block's share of the DPU's
-budget. The block's drop was analysed with 16 um pads on a grid that has one
-site over the middle of the sensor, at 48.96 and 5.09 um from the die
-origin, which is the VDDA bump, as ``doc/floorplan.rst`` describes. A different bump placement at the top needs
-its own drop analysis.
+transfer to a core register waits until the core answers. While the core is
+in reset, such a transfer ends with an ERROR response. After a fabric reset
+the slave answers ERROR for two cycles, so a transfer caught by the reset ends
+in error rather than with a false OKAY.
 
 Pins
 ----
+
+Every signal pin is a 0.024 um wide shape reaching 0.2 um into the block
+from its edge. The abstract is the reference for the exact positions, and
+the spans below are those of the signed-off database, measured from the
+block's origin.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Layer
+     - Ports, in order
+     - Span (um)
    * - west
-     - ``host_*``
+     - M4
+     - host SQE (``host_sqe_valid``, ``host_sqe_ready``, ``host_sqe_qid``,
+       ``host_sqe_data`` from bit 511 down) from the top, then host CQE
+     - y 49.7 to 235.7, and 3.0 to 49.4
    * - east
-     - ``sub_*``, ``rdma_*``, ``tcp_*``
+     - M4
+     - ``sub_valid``, ``sub_path``, ``sub_credit``, ``sub_sqe`` from the top,
+       then RDMA and TCP completions
+     - y 80.0 to 235.7, 41.5 to 79.7, and 3.0 to 41.2
    * - north
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``ref_clk``,
-       ``ref_rst_n``, ``temp_alarm``, ``scan_*``
+     - M5
+     - ``scan_*``, then ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``,
+       ``ref_clk``, ``ref_rst_n`` and ``temp_alarm``
+     - x 18.0 to 75.0, and 90.0 to 147.0
    * - south
-     - ``core_clk``, ``core_rst_n``
+     - M5
+     - ``core_rst_n``, ``core_clk``
+     - x 74.0 and 76.0
 
-Signals use M1 to M7. M8 and M9 carry power only, so the DPU top can route
-over the block above M7 only where its own power grid allows.
+Signals route on M1 to M7 only. The block's M8 and M9 carry its power mesh
+(2 um straps, 1 um apart), and they are pins in the abstract. The top puts no
+metal of its own on M8 or M9 over the block, apart from the bump pads that
+land on the block's M9 pins.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. ``core_clk`` enters on the
+south edge, ``fabric_clk`` and ``ref_clk`` on the north edge. The models give
+each clock's insertion delay from its port to the block's registers as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin, without
+on-chip variation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 1.176 ns
+     - 376 to 464
+     - 279 to 345
+     - 223 to 278
+   * - ``fabric_clk``
+     - 2.0 ns
+     - 142 to 165
+     - 110 to 127
+     - 91 to 105
+   * - ``ref_clk``
+     - 10.0 ns
+     - 180 to 210
+     - 140 to 167
+     - 116 to 141
+
+The DPU's tree must bring each clock to the block's port that much earlier
+than to the neighbours' registers, so that both see the same edge. The port
+budgets below assume it.
+
+Port timing
+-----------
+
+The budgets are the outside delay on each side of the boundary, counted
+from the mean clock arrival at the block's registers. The minimum delay is 0
+everywhere, so the top must also hold every input until that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``host_*``
+     - ``core_clk``
+     - 470 ps
+   * - ``sub_*``, ``rdma_*``, ``tcp_*``
+     - ``core_clk``
+     - 590 ps
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1,000 ps
+   * - ``temp_alarm``
+     - ``ref_clk``
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 588 ps in ``func``, 5 ns in ``shift``
+   * - ``core_rst_n``, ``fabric_rst_n``, ``ref_rst_n``
+     - own clock
+     - at most one period of that clock to the synchronizer, no hold check
+
+The boundary constraints express the mean arrival as a virtual clock for
+each clock (``core_clk_registers`` and so on) whose source latency is the
+early and late arrival at the block's reference register at that corner. At
+SS this is 395.5 and 453.6 ps for ``core_clk``. In the ``shift`` mode all
+three clocks run at 10 ns in phase.
+
+Resets
+------
+
+Each domain has its own active-low reset, and a reset of one domain alone is
+allowed at any time. Assertion and release both pass a two-stage synchronizer
+in the domain, so every clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect at the ports
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Every ready and valid of the core's ports is 0 from the cycle after
+       the synchronized reset clears the port-enable flop. After release the
+       core initializes (about 128 cycles) and takes a fresh configuration
+       from the register file before its ports open. ``STATUS[0]`` reads 1
+       from then on.
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles
+     - ``ahb_hreadyout`` is 0. After release it stays 0 for one cycle, and
+       then the slave gives a two-cycle ERROR response.
+   * - ``ref_rst_n``
+     - 4 ``ref_clk`` cycles
+     - ``temp_alarm`` is 0 until the first code captured after release.
+
+The transport engines must be reset together with ``core_rst_n``. The
+specification gives each reset in full (IOSM specification, Resets).
+
+Power
+-----
+
+VDD and VSS come from flip-chip bumps on a 40 um grid with 16 um landing
+pads, onto the block's M9. One site stands over the middle of the thermal
+sensor and carries ``VDDA``, which is the block's ``VDDA`` pin on M9. VDD
+and VSS alternate over the other sites in both directions, and the four
+sites next to the ``VDDA`` site are VDD. Inside the core that makes 12 VDD
+and 11 VSS bumps. The abstract's ``VDDA`` pins on M9 mark the anchor of the
+grid. The second instance keeps the same sites if it stands a multiple of
+40 um from the first, as in the read-back top, where it starts at x = 200 um.
+
+The static drop is at most 2% per rail inside the block, which is the
+block's share of the DPU's limit, because the drops of the two levels add.
+On the signed-off database the block drops 0.91% on VDD, 1.58% on VSS and
+0.02% on VDDA (estimate: each SRAM counted at 1.5 mW). The DPU's own drop
+from its bumps to the block's M9 must fit in the rest of its limit. A
+different bump placement needs the block's drop analysed again.
+
+Thermal sensor
+--------------
+
+The sensor sits inside the block on the south edge, beside the
+parent-context SRAMs. It has its own analog supply ``VDDA`` at core voltage
+from its own bump, and draws 0.3 mW. VSS is shared with the block. Its
+keep-out is the sensor plus a 4 um halo, free of cells and of signal routing
+on M1 to M5. At the top the keep-out lies under the abstract's obstruction of
+the whole outline on M1 to M7, so nothing of the top can reach it. The
+read-back checks this from the sensor's place in the GDS and its size in its
+LEF.
+
+The sensor's LEF, Liberty at SS, TT and FF and behavioral model come with the
+views, for the top's merge, LVS and simulation. Its pin shapes are those of
+``thermal_sensor.lef`` in the views, and the top must take them from there
+rather than from an older copy. ``make views`` stops if that LEF's pins are
+not the ones that the database was built with, which happens while the
+sensor's pins are being redrawn and the block has not been rebuilt. Its
+layout comes from the analog team and fills the empty ``thermal_sensor`` cell
+of the GDS.
+
+``temp_alarm`` leaves the block on the north edge from a flop on
+``ref_clk``. It is 1 while the sensor is enabled and the last captured code
+is at least the threshold set in ``TSENSE_THRESHOLD``. It is asynchronous to
+every other clock of the DPU, so the top must synchronize it before use.
+
+Timing model
+------------
+
+Read one model per session: ``iosm_func_ss.lib`` with the SS cell libraries
+and ``iosm_func_ss.sdc`` for the block's boundary, and likewise at TT and FF.
+With several corners loaded, OpenSTA gave the fast model the slow
+clock-to-output, which hides hold misses. Clocks must be propagated, which
+the boundary constraints do when ``::clock_tree_built`` is 1. With ideal
+clocks OpenSTA takes the model's clock tree path out of every arc, and the
+outputs then appear a whole insertion delay early (223 ps at FF).
+
+The model counts no driving cell at the inputs, so the top's own driver is
+counted once. Its ports without arcs are the 317 outputs that a tie cell
+drives and the 413 inputs that the block does not read. The ``shift`` model
+is written with ``scan_mode`` and ``scan_en`` free, because OpenSTA passes no
+clock through a clock gate whose test enable is held at 1. It differs from
+the ``func`` model only in the arcs of ``scan_en``, ``scan_mode`` and the
+three resets. No port arc of the ``func`` model reaches an SRAM. In ``shift``
+the arcs of ``scan_en`` do, so they are estimates.
+
+``write_timing_model`` sets the block's 5% derates aside while it writes the
+model, and gives each output one clock-to-output table, from its late
+arrival. The model therefore reads setup and hold at the inputs, and hold at
+the AHB outputs, better than the block's own flat timing. It reads setup at
+the host and transport outputs worse, for a reason we have not traced. The
+read-back measured model minus flat on the signed-off database, on the worst
+path of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - host inputs
+     - setup, hold
+     - +24.6, +20.9
+     - +15.9, +19.0
+     - +9.6, +13.7
+   * - host outputs
+     - setup, hold
+     - -23.8, -3.6
+     - -18.3, -3.3
+     - -14.8, -4.2
+   * - transport inputs
+     - setup, hold
+     - +12.8, +27.3
+     - +12.7, +23.8
+     - +9.1, +16.4
+   * - transport outputs
+     - setup, hold
+     - -31.7, -3.4
+     - -21.5, -2.7
+     - -17.3, -3.5
+   * - AHB inputs
+     - setup, hold
+     - +27.0, +11.0
+     - +19.5, +8.9
+     - +15.1, +7.3
+   * - AHB outputs
+     - setup, hold
+     - +7.9, +75.5
+     - +4.7, +51.9
+     - +3.5, +38.0
+
+A positive figure means the model is optimistic. At the top, the hold of
+every path that crosses the block's boundary must therefore be checked flat,
+and a top that times the block by its model alone must keep these figures as
+margin.
+
+Hold at the ports, checked flat
+-------------------------------
+
+The block's worst hold is +4.7 ps at FF on the signed-off database
+(estimate), to be replaced by the release run's figure. Flat timing of a top
+reads hold inside a block 4 to 6 ps worse than the block alone, so the DPU
+must time both instances flat at FF. Read ``iosm.v`` once, link the top, and
+read the SPEF once per instance, for example ``read_spef -path u_port0
+iosm.spef``. The exceptions inside the block (crossings, reset bounds and the
+scan lockup latches) are in ``iosm_func_block.sdc`` and must be carried into
+the top's constraints for each instance. The flat hold at the inputs counts no
+driving cell, so the top's own driver and wire add to it. It is +4.2 ps at FF
+(``host_sqe_data[387]``) and +2.9 ps at SS (``host_sqe_data[3]``), +9.0 ps at
+FF on the transport inputs and +13.3 ps at FF on the AHB inputs.
 
 Test
 ----
 
 In the ``shift`` mode all three clocks run at 100 MHz on their own ports,
-with ``scan_mode`` and ``scan_en`` at 1. There are eight chains, from
-``scan_in[i]`` to ``scan_out[i]``.
+in phase, with ``scan_mode`` and ``scan_en`` at 1. There are eight chains,
+from ``scan_in[i]`` to ``scan_out[i]``. In the ``func`` mode both are held
+at 0.
+
+Known weaknesses
+----------------
+
+- Hold at FF is +4.7 ps, and flat timing at the top can read it a few
+  picoseconds worse.
+- The block's sign-off timing rests on the SRAMs' typical-only views with
+  a 10% derate, and its drop and power on each SRAM at 1.5 mW, so those
+  figures are estimates. No port arc of the ``func`` model passes an SRAM.
+- The timing model holds no on-chip variation and reads output hold from the
+  late arrival (see Timing model).
+- The signed-off database has the sensor's first pins, full-width M6 bars,
+  at whose west end global routing keeps 4 overflows that detailed routing
+  clears. The checkout's sensor view has short M7 pins that route without
+  overflow, and takes effect with the release run.
+- On the signed-off database three mutants survive: two clock gates held
+  open, which the testbench cannot see, and one in the tag pool's serve
+  order. The checkout's bench now catches the third, and a check on the RTL
+  outside the bench flags the other two. 19 compare points of the RTL match
+  rest on random simulation.
+- The signed-off database is the routed ECO of the release run's database.
+  The whole flow with the ECO in its routing stage has not run from a clean
+  clone.
+
+Not checked: the merge with the SRAMs' and the sensor's real layouts, DRC
+and LVS of the merged top, a mirrored instance, the DPU's own drop, flat
+timing of two instances together, and the ``shift`` model against flat
+timing, since OpenSTA leaves the registers behind held clock gates untimed.
