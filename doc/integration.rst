@@ -81,7 +81,7 @@ Pins
 
 Every signal pin is a 0.024 um wide shape reaching 0.2 um into the block
 from its edge. The abstract is the reference for the exact positions, and
-the spans below are those of the signed-off database, measured from the
+the spans below were measured on the third pass's database, from the
 block's origin.
 
 .. list-table::
@@ -236,7 +236,7 @@ grid. The second instance keeps the same sites if it stands a multiple of
 
 The static drop is at most 2% per rail inside the block, which is the
 block's share of the DPU's limit, because the drops of the two levels add.
-On the signed-off database the block drops 0.91% on VDD, 1.58% on VSS and
+In the release run of 503298b the block drops 0.91% on VDD, 1.58% on VSS and
 0.02% on VDDA (estimate: each SRAM counted at 1.5 mW). The DPU's own drop
 from its bumps to the block's M9 must fit in the rest of its limit. A
 different bump placement needs the block's drop analysed again.
@@ -292,8 +292,8 @@ model, and gives each output one clock-to-output table, from its late
 arrival. The model therefore reads setup and hold at the inputs, and hold at
 the AHB outputs, better than the block's own flat timing. It reads setup at
 the host and transport outputs worse, for a reason we have not traced. The
-read-back measured model minus flat on the signed-off database, on the worst
-path of each group:
+read-back measured model minus flat on the database of the release run of
+503298b (``runs/16_views_readback.rst``), on the worst path of each group:
 
 .. list-table::
    :header-rows: 1
@@ -305,34 +305,34 @@ path of each group:
      - FF (ps)
    * - host inputs
      - setup, hold
-     - +24.6, +20.9
-     - +15.9, +19.0
-     - +9.6, +13.7
+     - +14.1, +25.0
+     - +10.7, +18.6
+     - +11.2, +15.1
    * - host outputs
      - setup, hold
-     - -23.8, -3.6
-     - -18.3, -3.3
-     - -14.8, -4.2
+     - -26.7, -3.3
+     - -19.2, -3.6
+     - -14.7, -3.1
    * - transport inputs
      - setup, hold
-     - +12.8, +27.3
-     - +12.7, +23.8
-     - +9.1, +16.4
+     - +16.3, +31.2
+     - +12.4, +23.3
+     - +10.0, +18.7
    * - transport outputs
      - setup, hold
-     - -31.7, -3.4
-     - -21.5, -2.7
-     - -17.3, -3.5
+     - -32.4, -7.8
+     - -22.5, -6.3
+     - -17.2, -5.4
    * - AHB inputs
      - setup, hold
-     - +27.0, +11.0
-     - +19.5, +8.9
-     - +15.1, +7.3
+     - +25.5, +10.2
+     - +18.3, +7.8
+     - +14.2, +6.5
    * - AHB outputs
      - setup, hold
-     - +7.9, +75.5
-     - +4.7, +51.9
-     - +3.5, +38.0
+     - +2.2, +84.8
+     - +2.0, +59.0
+     - +1.7, +45.0
 
 A positive figure means the model is optimistic. At the top, the hold of
 every path that crosses the block's boundary must therefore be checked flat,
@@ -342,17 +342,21 @@ margin.
 Hold at the ports, checked flat
 -------------------------------
 
-The block's worst hold is +4.7 ps at FF on the signed-off database
-(estimate), to be replaced by the release run's figure. Flat timing of a top
+The block's worst hold in the release run of 503298b is +3.6 ps at FF
+(``issue.reissue_entry[46]`` into a sub-command SRAM's ``wd_in[46]``, an
+estimate, since the SRAM view is typical only) and +12.6 ps at SS. Flat timing of a top
 reads hold inside a block 4 to 6 ps worse than the block alone, so the DPU
-must time both instances flat at FF. Read ``iosm.v`` once, link the top, and
+must time both instances flat at FF and SS. Read ``iosm.v`` once, link the top, and
 read the SPEF once per instance, for example ``read_spef -path u_port0
 iosm.spef``. The exceptions inside the block (crossings, reset bounds and the
 scan lockup latches) are in ``iosm_func_block.sdc`` and must be carried into
 the top's constraints for each instance. The flat hold at the inputs counts no
-driving cell, so the top's own driver and wire add to it. It is +4.2 ps at FF
-(``host_sqe_data[387]``) and +2.9 ps at SS (``host_sqe_data[3]``), +9.0 ps at
-FF on the transport inputs and +13.3 ps at FF on the AHB inputs.
+driving cell, so the top's own driver and wire add to it. On the release
+database it is -0.6 ps at SS (``host_sqe_data[34]``), +4.3 ps at TT and
++5.6 ps at FF on the host inputs, +11.0 ps at FF on the transport inputs and
++12.3 ps at FF on the AHB inputs. Sign-off, which counts a ``BUFx4`` driver,
+reads +12.6 ps on the same host path at SS, so a driver no faster than that
+keeps the path clean.
 
 Test
 ----
@@ -365,25 +369,20 @@ at 0.
 Known weaknesses
 ----------------
 
-- Hold at FF is +4.7 ps, and flat timing at the top can read it a few
+- The block is not signed off at the current commit. The release run missed
+  the port register skew of ``core_clk`` at SS (69.5 ps against 58.8 ps).
+  Its hold, setup, slew, drop and rule figures all pass.
+- Hold at FF is +3.6 ps, and flat timing at the top can read it a few
   picoseconds worse.
 - The block's sign-off timing rests on the SRAMs' typical-only views with
   a 10% derate, and its drop and power on each SRAM at 1.5 mW, so those
   figures are estimates. No port arc of the ``func`` model passes an SRAM.
 - The timing model holds no on-chip variation and reads output hold from the
   late arrival (see Timing model).
-- The signed-off database has the sensor's first pins, full-width M6 bars,
-  at whose west end global routing keeps 4 overflows that detailed routing
-  clears. The checkout's sensor view has short M7 pins that route without
-  overflow, and takes effect with the release run.
-- On the signed-off database three mutants survive: two clock gates held
-  open, which the testbench cannot see, and one in the tag pool's serve
-  order. The checkout's bench now catches the third, and a check on the RTL
-  outside the bench flags the other two. 19 compare points of the RTL match
-  rest on random simulation.
-- The signed-off database is the routed ECO of the release run's database.
-  The whole flow with the ECO in its routing stage has not run from a clean
-  clone.
+- Two mutants survive in sign-off: two clock gates held open, which the
+  testbench cannot see at the ports. A check on the RTL outside the
+  testbench flags both. 19 compare points of the RTL match rest on random
+  simulation.
 
 Not checked: the merge with the SRAMs' and the sensor's real layouts, DRC
 and LVS of the merged top, a mirrored instance, the DPU's own drop, flat

@@ -97,7 +97,7 @@ foreach net [$block getNets] {
   if {[llength $loads] > 1} {
     set scale [expr {[llength $loads] * [$block getDbUnitsPerMicron]}]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] \
-      -load_pins $loads -buffer_name split -net_name split -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+      -load_pins $loads -buffer_name far_load -net_name far_load_net -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
   }
 }
 

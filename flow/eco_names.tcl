@@ -1,17 +1,17 @@
-# ECO on the routed database: lockup latch output nets renamed
+# Name-only ECO on the routed database: nets that share a name with a cell
 #
-# The first routed database has each lockup latch's output net named like
-# the latch, which OpenROAD writes but Yosys refuses in a netlist. The stitch
-# now names them apart, so on a new run this finds nothing. Only names change,
-# so no wire or cell moves.
+# Yosys refuses a netlist in which a net and a cell share a name, which
+# OpenROAD writes without a warning. Such nets get a suffix. The first case
+# was each lockup latch's output net, the second a net of the routed ECO's
+# far-load buffers. Only names change, so no wire or cell moves.
 
 read_db $::env(IOSM_ECO_ODB)
 
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^scan_lockup_[0-9]+$} $name]} {
-    $net rename "${name}_q"
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
     puts "renamed $name"
   }
 }

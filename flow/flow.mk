@@ -45,6 +45,7 @@ route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) -f flow/flow.mk eco
+	IOSM_ECO_ODB=$(IOSM_RESULTS)/5_route.odb openroad -exit -no_splash flow/eco_names.tcl
 
 # Timing repair with extracted parasitics, on the routed database in place.
 # It refuses a database that already holds it.

@@ -33,6 +33,69 @@ Every session ran at 2 threads.
      - 1 min 27 s
      - FAIL, 4 mismatches
 
+On the release database
+-----------------------
+
+The same targets then ran on the database of the release run of 503298b
+(``runs/19_release_run.rst``, after its name-only stage), from the checkout
+of this record's commit, whose view scripts postdate that run and whose
+flow up to the final database does not differ from it in any step that ran:
+
+.. code-block:: text
+
+   make views FINAL_DIR=<release>/flow/results/asap7/iosm/base VIEWS=build/views_release
+   make readback VIEWS=build/views_release READBACK=build/readback_release
+   sensor: keep-out (39.968, 0.0, 57.968, 13.08) um, obstructed on M1 to M5: yes
+   top: 2 instances of iosm, 0 mismatches
+   readback: PASS, 0 problems
+
+The views and the read-back took 5 min 20 s together, at 2 threads. The
+sensor LEF of the checkout matched the database. Sizes: ``iosm.gds``
+78,625,458 bytes, ``iosm.lef`` 258,084, ``iosm.v`` 6,212,779, ``iosm.spef``
+92,871,119, the six models 738,114 to 742,302 each.
+
+.. list-table:: Model minus flat on the release database (ps, setup / hold)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - host in
+     - +14.1 / +25.0
+     - +10.7 / +18.6
+     - +11.2 / +15.1
+   * - host out
+     - -26.7 / -3.3
+     - -19.2 / -3.6
+     - -14.7 / -3.1
+   * - transport in
+     - +16.3 / +31.2
+     - +12.4 / +23.3
+     - +10.0 / +18.7
+   * - transport out
+     - -32.4 / -7.8
+     - -22.5 / -6.3
+     - -17.2 / -5.4
+   * - AHB in
+     - +25.5 / +10.2
+     - +18.3 / +7.8
+     - +14.2 / +6.5
+   * - AHB out
+     - +2.2 / +84.8
+     - +2.0 / +59.0
+     - +1.7 / +45.0
+
+Flat hold at the inputs, with no driving cell, is -0.6 ps at SS
+(``host_sqe_data[34]`` into ``ingress.entries[0][18]``), +4.3 ps at TT and
++5.6 ps at FF. Sign-off, which counts the SDC's ``BUFx4`` driver, reads
++12.6 ps on the same path at SS. A top whose driver and wire are slower than
+nothing must therefore still check this path flat at SS. The allowance of
+the check was 101.7, 75.6 and 60.6 ps, and the largest difference, hold at
+the AHB outputs at SS, is 84.8 ps.
+
+The sections below are from the earlier run on the third pass's database.
+
 Views
 -----
 

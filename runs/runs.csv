@@ -19,3 +19,6 @@ packed arrays,synthesis,,,,,,5863,4db8326 (RTL match PASS on 1_synth.odb)
 packed arrays,global route,,,,4 (sensor pin bars),,,4db8326 (2372 hold buffers at the tree; 123 at global route)
 packed arrays,detailed route,16.9,0,-8.9,0 (detailed route),0,6943,4db8326 (release run; signoff on 6_final without ECO)
 packed arrays,routed ECO,13.1,0,4.7,0 (detailed route),0,6947,ab9c42b (ECO on the 4db8326 route; SIGNOFF PASS)
+sensor M7 pins,global route,13.1,0,,0,,,"4db8326 netlist with the sensor change (3,741 hold buffers at the tree; 216 at global route; runs/17_sensor_pins.rst)"
+release 503298b,routed ECO,34.6,0,3.6,0,0,7036,"503298b (release run, 2 h 30 min; SIGNOFF FAIL on port skew 69.5 ps and an ECO name clash, renamed; runs/19_release_run.rst)"
+port balance trial,global route,7.5,0,,0,,,"flow/hooks/port_balance.tcl on the 503298b placement (3,845 hold buffers at the tree; runs/19_release_run.rst)"

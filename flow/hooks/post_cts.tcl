@@ -1,3 +1,5 @@
+source flow/hooks/port_balance.tcl
+
 # Port budgets against the built tree
 # The SDC measures the mean register arrival once the tree exists, so it
 # is read again here and timing is repaired against it. The crossing

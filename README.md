@@ -10,81 +10,85 @@ macros and a thermal sensor. The DPU carries two instances.
 
 <img src="runs/routed.png" alt="routed design" width="240">
 
-The third full pass is signed off: `signoff run signoff/iosm.toml` ended in
-SIGNOFF PASS (27 checks passed, the rest not applicable), and the project's
-own checks passed (`runs/14_third_pass.rst`). The RTL was frozen at commit
-0902ff2. Two RTL changes were made since, under the freeze rule
-(`doc/spec.rst`, RTL freeze). The register arrays indexed by path and queue
-numbers are packed, which the RTL match called for and which removed 798
-flops for path numbers that `PATHS` = 10 does not have, and the clock gates
-are ICGx2. The outline was derived again from the new netlist. The signed-off
-database was built in two runs. The release run (`make signoff` in a fresh
-clone of 4db8326) took the RTL to a routed GDS, and its own sign-off missed
-hold by 8.9 ps at FF and slew on the far loads of one net. The routed ECO
-stage (`flow/eco.tcl`, files of ab9c42b) then repaired both on that routed
-database, and `make signoff` ran on its result. The route target has called
-the ECO since then, and a whole run from a clean clone with it (about 3
-hours at 8 threads) has not been made. `signoff/pending` is empty.
+The block is not signed off at the current commit. The release run, one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of 503298b with the
+routed ECO inside `route` (2 h 30 min at 8 threads, `runs/19_release_run.rst`),
+ended one check short of SIGNOFF PASS: the port register skew of `core_clk`
+at SS was 69.5 ps against 58.8 ps. Its netlist checks first stopped on a net
+that shared its name with a cell of the ECO; the name-only stage
+`flow/eco_names.tcl` now runs at the end of `route`, and on the renamed
+database every other check passed. The port-skew miss is the one row of
+`signoff/pending`. A balancing step after the tree (`flow/hooks/port_balance.tcl`)
+is in the flow and has been judged only at the tree stage. The last
+signed-off database is the third pass (`runs/14_third_pass.rst`, ECO of
+4db8326), which still has the sensor's first pin shapes.
+
+The RTL was frozen at commit 0902ff2, and two RTL changes were made since
+under the freeze rule (`doc/spec.rst`, RTL freeze).
 
 ## Targets
 
-Figures are from the sign-off of the ECO's database (`runs/14_third_pass.rst`),
-unless a row says otherwise.
+Figures are from the release run of 503298b, `signoff` on the renamed
+database (`runs/19_release_run.rst`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run (commit) | Status |
 | --- | --- | --- | --- | --- |
-| Size | about 50,000 cells, `PATHS` 4 to 16 | 46,088 cells at synthesis and 50,476 placed cells after scan, trees, repair and ECO, with `PATHS` = 10 | `signoff` size and placement (4db8326, ECO of ab9c42b), `runs/paths_choice.rst` | met |
+| Size | about 50,000 cells, `PATHS` 4 to 16 | 46,088 cells at synthesis and 51,659 placed cells after scan, trees, repair and ECO, with `PATHS` = 10 | `signoff` size, `scripts/vt_share.py` (503298b), `runs/paths_choice.rst` | met |
 | Issue rate | 1.0 a cycle | 1.0 | bench `test=workload` in `signoff` | met |
 | Merge rate | 1.0 a cycle | 1.0 | same | met |
 | 1 MiB burst | at most 8 cycles | 8 | bench `test=latency` | met |
 | First sub-command | at most 7 cycles | 4 | bench `test=latency` | met |
 | Release | at most 8 cycles | 6 | bench `test=latency` | met |
-| Bench, coverage, mutants | `signoff` function checks, 90% of lines and branches | PASS; lines 99.0%, branches 97.0%; 27 of 30 and 20 of 20 mutants caught | `signoff`; coverage also in `make ci` | met |
-| Gate-level runs | every run on both netlists | 24 of 24 items pass | `signoff` gatesim | met |
-| Setup, `func` | no negative slack at 1.176 ns | SS +13.1 ps, TT +216.2 ps, FF +287.5 ps; TNS 0 | `signoff` slack | met |
-| Setup, `shift` | 10 ns | SS +685.1 ps, TT +832.7 ps, FF +911.9 ps | same | met |
-| Hold, `func` | no negative slack | SS +14.1 ps, TT +12.1 ps, FF +4.7 ps; TNS 0 | same | met |
-| Hold, `shift` | no negative slack | SS +14.1 ps, TT +12.1 ps, FF +4.7 ps | same | met |
-| Slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.3082 ns at SS against 0.32 ns | `signoff` electrical | met |
-| Clocks | skew and slew rules | port register skew 41.1 ps against 58.8 ps at SS; clock pin slew 40.6 ps against 60 ps at TT | `signoff` clocks | met |
-| Routing | no router marker, open or short | 0 markers, no open or short; global-route overflow 4 at the sensor pin bars | `signoff` routing, `5_1_grt.log` (4db8326) | met |
-| DRC | the flow's KLayout deck | 0 violations (74,371 markers in rules that stock blocks break too are not judged) | `signoff` drc | met |
-| LVS, grid, placement, macros, corners, parasitics | `signoff` | pass | `signoff` | met |
+| Bench, coverage, mutants | `signoff` function checks, 90% of lines and branches | PASS; lines 99.0%, branches 97.0%; 28 of 30 and 20 of 20 mutants caught | `signoff`; also in `make ci` | met |
+| Clock gating | SRAM clocked only with an access, `SE` low with `scan_mode` 0 | 12 of 12 runs pass on the RTL | `make clock-gating` (RTL only, in `make ci`) | met on RTL |
+| Gate-level runs | every run on both netlists | pass | `signoff` gatesim | met |
+| Setup, `func` | no negative slack at 1.176 ns | SS +34.6 ps, TT +222.3 ps, FF +292.2 ps; TNS 0 | `signoff` slack | met |
+| Setup, `shift` | 10 ns | SS +636.2 ps, TT +786.5 ps, FF +871.6 ps | same | met |
+| Hold, `func` | no negative slack | SS +12.6 ps, TT +9.0 ps, FF +3.6 ps; TNS 0 | same | met |
+| Hold, `shift` | no negative slack | SS +12.6 ps, TT +9.0 ps, FF +5.1 ps | same | met |
+| Slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.2865 ns at SS against 0.32 ns | `signoff` electrical | met |
+| Clocks | port register skew within 5% of the period, clock pin slew | `core_clk` port skew 69.5 ps at SS against 58.8 ps (222 of 1,099 registers over), 49.3 ps at TT, 38.0 ps at FF; clock pin slew 56.1 ps against 60 ps at TT | `signoff` clocks | missed at SS, pending |
+| Routing | no router marker, open or short, no global-route overflow | 0 markers, no open or short; global-route overflow 0 | `signoff` routing, `5_1_grt.log` | met |
+| DRC | the flow's KLayout deck | 0 violations (74,280 markers in rules that stock blocks break too are not judged) | `signoff` drc | met |
+| LVS, grid, placement, macros, corners, parasitics, equivalence, RTL match | `signoff` | pass; 19 of 26,278 RTL-match points rest on 20,000 random cycles (`cutter.distance_bytes`) | `signoff` | met |
 | Static IR drop | 2% per rail | VDD 0.91%, VSS 1.58%, VDDA 0.02% | `signoff` ir | met |
-| Power | `signoff` workload at TT | 65.0 mW, of it 50.8 mW in macros (estimate: SRAMs at 1.5 mW) | `signoff` power | figure only |
-| Outline | 1.6 times taller than wide at 53% | die 150.012 x 238.68 um (35,805 um2), core 147.852 x 236.52 um | `doc/floorplan.rst` | met |
-| Utilization | 53% routed | 52.2% of the core (cells 6,947 um2, taps 210 um2, macros 11,105 um2) | `scripts/utilization.py` on `6_final` | met (target 53 within 3 points) |
-| SLVT share | at most 32% | 6.4% of 50,476 cells | `scripts/vt_share.py` on `6_final` | met |
-| Scan | 8 balanced chains | 8 chains of 976 or 977 flops shift 256 bits each | `scripts/scan_shift_sim.py` on `6_final` | met |
-| Idle power | under 15% of full load | 7.9% (1.496 over 19.035 mW of standard cells at TT) | `scripts/power_ratio.py` on `6_final` | met |
-| Clock trees | skew and insertion per tree | `core_clk` insertion 427 to 505 ps at SS, skew 78 ps (52 ps at FF), SRAM clock pins 440 to 477 ps; `fabric_clk` skew 19 ps, `ref_clk` 28 ps | `scripts/clock_report.py` on `6_final` | figures |
-| Sensor pins | setup and hold at both corners | worst input hold +11 ps, capture hold +1,751 ps, input setup +8,878 ps and capture setup +7,667 ps over SS and FF | `scripts/sensor_pins.py` on `6_final` | met |
-| Equivalence | final netlist against `files.synth` | pass | `signoff` equiv | met |
+| Power | `signoff` workload at TT | 65.3 mW (estimate: SRAMs at 1.5 mW each) | `signoff` power | figure only |
+| Outline | die at most 35,805 um2, 1.6 times taller than wide at 53% | die 150.012 x 238.68 um (35,805 um2), core 147.852 x 236.52 um | `signoff` goals, `doc/floorplan.rst` | met |
+| Utilization | 53% routed | 52.5% of the core | `scripts/utilization.py` on `6_final` | met (53 within 3 points) |
+| SLVT share | at most 32% | 6.2% of 51,659 cells | `scripts/vt_share.py` | met |
+| Scan | 8 balanced chains | 8 chains of 976 or 977 flops shift 256 bits each | `scripts/scan_shift_sim.py` | met |
+| Idle power | under 15% of full load | 8.0% (1.544 over 19.415 mW of standard cells at TT) | `scripts/power_ratio.py` | met |
+| Clock trees | skew and insertion per tree | `core_clk` skew 129 ps at SS and 74 ps at FF, `fabric_clk` 28 ps, `ref_clk` 37 ps at SS | `scripts/clock_report.py` | figures |
+| Sensor pins | setup and hold at SS and FF | worst input hold +10 ps, capture hold +1,736 ps, input setup +8,898 ps, capture setup +7,691 ps | `scripts/sensor_pins.py` | met |
 | Structure, crossings | `signoff` | pass, with 317 constant outputs, 413 unread inputs and 12 crossing entries listed | `signoff` structure, crossings | met |
-| RTL match | `signoff` | pass; 19 of 26,278 compare points rest on 20,000 random cycles (`cutter.distance_bytes`) | `signoff` rtl | met |
-| Record | `runs/signoff.csv` | written by this run with `--record` | `signoff` record | met |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
+| Hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, sensor views | built from the release database and read back at a two-instance top | `make views`, `make readback` (`runs/16_views_readback.rst`) | built; not released |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
 Every timing figure rests on the SRAMs' typical-only views with a 10%
-derate, and power and IR drop on the SRAMs at 1.5 mW each.
+derate, and power and IR drop on the SRAMs at 1.5 mW each, so those figures
+are estimates. Release 1.0 is not declared: `signoff run --release` needs a
+passing run.
 
-Known weaknesses, none of them a failing check:
+Known weaknesses and open items:
 
-- Hold at FF is +4.7 ps. Flat timing of a top can read hold inside a block
-  a few picoseconds worse than the block alone, so the DPU top should check
-  these paths flat.
-- Three mutants survive: two clock gates stuck open (an SRAM group's enable,
-  and `scan_mode` at a gate's `SE`), which the shared RTL and gate-level
-  bench cannot see, and one in the tag pool's serve order, which the
-  specification leaves free.
-- Global routing keeps 4 overflows at the west end of the sensor's M6 pin
-  bars, which detailed routing clears.
-- 19 of the RTL match's compare points (`cutter.distance_bytes`) rest on
-  random simulation, not on a proof.
-- The sign-off run was made on the ECO of the release run's routed
-  database; the whole flow with the ECO in `route` has not run from a clean
-  clone.
+- Port register skew of `core_clk` at SS misses by 10.7 ps. The new
+  balancing step reduced the spread of the port registers at the tree stage
+  from 109 ps to 80 ps by the flow's own arrivals, but no routed run has
+  taken it yet.
+- Hold at FF is +3.6 ps. Flat timing of a top can read hold inside a block
+  a few picoseconds worse than the block alone, so the DPU top must check
+  these paths flat (`doc/integration.rst`). The timing model reads hold at
+  the ports better than flat timing, by up to 75 ps at the AHB outputs.
+- Two mutants survive in `signoff`: two clock gates stuck open, which no
+  port shows. `make clock-gating` catches both on the RTL, outside the
+  sign-off testbench.
+- 19 of the RTL match's compare points rest on random simulation, not on a
+  proof.
+- The tree stage adds about 3,800 hold buffers, spread over port inputs,
+  SRAM inputs and register paths with no dominant cause
+  (`runs/15_holds_and_exceptions.rst`). Reordering the scan chains by tree
+  branch would save about 11% of them and is not in the flow.
 
 ## Documents
 
@@ -107,12 +111,14 @@ Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the four-state run |
+| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run |
+| `make clock-gating` | the gating rules on the RTL, with watchers bound into the SRAM models and gate cells |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make` | the flow to GDS and the hand-off views in `build/views/` (GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty timing model per corner, each written in its own session from the SDC without `set_driving_cell`) |
 | `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make readback` | the views read at a top of two instances: abstract pins against the GDS, each timing model with its SDC, the model against flat timing |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow, each stage restarting from the saved one before it |
-| `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs last; it refuses a database that already holds it |
+| `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs before the name-only stage `flow/eco_names.tcl`; it refuses a database that already holds it |
 | `make -f flow/flow.mk stage-timing IOSM_STAGE=5_1_grt` | timing of a saved stage in both modes at both corners |
 | `make xprop` | four-state Icarus run of the top after reset |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
