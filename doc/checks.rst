@@ -158,8 +158,9 @@ parent-context SRAM gate's enable or ``SE`` stuck at 1 (12 of 12 runs each,
 Results
 -------
 
-Figures of the signed-off database (the routed ECO of the third pass,
-``runs/14_third_pass.rst``), all through ``own-checks`` on ``6_final``.
+Figures of the release run of 503298b (``runs/19_release_run.rst``), all
+through ``own-checks`` on its ``6_final`` before the name-only stage, which
+changes no cell or wire.
 
 .. list-table::
    :header-rows: 1
@@ -173,19 +174,18 @@ Figures of the signed-off database (the routed ECO of the third pass,
        256 bits
    * - ``power_ratio.py``
      - ``6_final``
-     - PASS, 7.9% (1.496 over 19.035 mW of standard cells at TT)
+     - PASS, 8.0% (1.544 over 19.415 mW of standard cells at TT)
    * - ``vt_share.py``
      - ``6_final``
-     - PASS, 6.4% SLVT (3,233 of 50,476 cells)
+     - PASS, 6.2% SLVT (3,220 of 51,659 cells)
    * - ``utilization.py``
      - ``6_final``
-     - PASS, 52.2% of 34,970 um2
+     - PASS, 52.5% of 34,970 um2
    * - ``clock_report.py``
      - ``6_final``
-     - PASS, skew 78, 19 and 28 ps at SS and 52, 11 and 23 ps at FF
-       (``core_clk``, ``fabric_clk``, ``ref_clk``), insertion 427 to 505 ps
-       for ``core_clk`` at SS
+     - PASS, skew 129, 28 and 37 ps at SS and 74, 17 and 19 ps at FF
+       (``core_clk``, ``fabric_clk``, ``ref_clk``)
    * - ``sensor_pins.py``
      - ``6_final``
-     - PASS, worst input hold slack 11 ps, worst capture hold slack
-       1,751 ps, worst setup slack 7.7 ns (over SS and FF)
+     - PASS, worst input hold slack 10 ps, worst capture hold slack
+       1,736 ps, worst setup slack 7.7 ns (over SS and FF)
