@@ -81,5 +81,6 @@ the same (``runs/15_holds_and_exceptions.rst``). Nothing in that rise points
 at the sensor, whose pins hold 53 of them. We read it as the spread between
 two placements of the same netlist, and judge it on the routed result.
 
-The detailed route of this database was not run on its own. Its result is in
-the release run of the commit that holds the change.
+The detailed route of this database was not run on its own. The release
+run of 503298b (``runs/19_release_run.rst``), which holds the change, had 0
+global-route overflow as well and routed with 0 violations.
