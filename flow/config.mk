@@ -58,7 +58,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = flow/hooks/post_cts.tcl
-export IOSM_PORT_BALANCE_PERCENT = 2.5
+# Port balance (flow/hooks/port_balance.tcl): a leaf net is buffered while
+# its port registers' late arrival lies more than this share of the period
+# below their mean. Sign-off reads a register about 28 ps earlier than its
+# late arrival (runs/20_port_registers.rst), so 1.1% (12.9 ps) leaves about
+# 18 ps of the 58.8 ps window.
+export IOSM_PORT_BALANCE_PERCENT = 1.1
 # Hold inside a block reads a few ps worse in flat timing of the top. A
 # margin of 20 ps logged 9,733 hold buffers at the tree against 2,964 for
 # 10 ps, so the few misses that routing adds are left to flow/eco.tcl.
