@@ -68,6 +68,9 @@ export IOSM_PORT_BALANCE_PERCENT = 1.1
 # margin of 20 ps logged 9,733 hold buffers at the tree against 2,964 for
 # 10 ps, so the few misses that routing adds are left to flow/eco.tcl.
 export HOLD_SLACK_MARGIN = 10
+# The routed ECO's hold margin (flow/eco.tcl): its full re-route moved the
+# worst hold at FF by up to 6.8 ps (release run of 2d380d5).
+export IOSM_ECO_HOLD_MARGIN = 10
 # The first routed pass ended 5% over the slew limit on long scan nets.
 export SLEW_MARGIN = 10
 

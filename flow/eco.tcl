@@ -101,11 +101,14 @@ foreach net [$block getNets] {
   }
 }
 
-# The hold margin is small because this session, with both corners loaded,
-# read the worst hold path (an input port to the credit registers) 11 ps
-# lower than sign-off did. A 15 ps margin took 1,842 buffers.
+# Hold margin (IOSM_ECO_HOLD_MARGIN, ps): every signal wire is routed again
+# below, which moves hold. In the release run of 2d380d5 the worst hold at
+# FF read +5.06 ps here and -1.74 ps after the routing, in this session and
+# in sign-off alike (an SRAM data input, whose clock pin has 75 ps of slew);
+# in that of 503298b it lost 1.4 ps. A 15 ps margin took 1,842 buffers on
+# the third pass.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(IOSM_ECO_HOLD_MARGIN) -verbose
 report_eco "after repair, changed nets estimated"
 
 # Only new and resized cells may move, so the rest of the routing stands.
