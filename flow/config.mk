@@ -60,17 +60,20 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = flow/hooks/post_cts.tcl
 # Port balance (flow/hooks/port_balance.tcl): a leaf net is buffered while
 # its port registers' late arrival lies more than this share of the period
-# below their mean. Sign-off reads a register about 28 ps earlier than its
-# late arrival (runs/20_port_registers.rst), so 1.1% (12.9 ps) leaves about
-# 18 ps of the 58.8 ps window.
+# below their mean. 1.1% (12.9 ps) came from a reading of sign-off's figures
+# on the run of 503298b that the next run did not bear out; sign-off read
+# 38.6 ps at SS against 58.8 ps with it (runs/20_port_registers.rst).
 export IOSM_PORT_BALANCE_PERCENT = 1.1
 # Hold inside a block reads a few ps worse in flat timing of the top. A
 # margin of 20 ps logged 9,733 hold buffers at the tree against 2,964 for
 # 10 ps, so the few misses that routing adds are left to flow/eco.tcl.
 export HOLD_SLACK_MARGIN = 10
-# The routed ECO's hold margin (flow/eco.tcl): its full re-route moved the
-# worst hold at FF by up to 6.8 ps (release run of 2d380d5).
-export IOSM_ECO_HOLD_MARGIN = 10
+# The routed ECO's hold margin (flow/eco.tcl). 10 ps took 473 hold buffers
+# against 107, left 8 slew misses and still ended at -1.66 ps at FF after
+# routing (runs/21_release_run.rst), so it stays at 5 and the misses that
+# routing leaves go to flow/eco_hold.tcl, with its own margin.
+export IOSM_ECO_HOLD_MARGIN = 5
+export IOSM_LAST_HOLD_MARGIN = 3
 # The first routed pass ended 5% over the slew limit on long scan nets.
 export SLEW_MARGIN = 10
 

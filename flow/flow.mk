@@ -10,7 +10,7 @@ IOSM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(IOSM_WORK) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*"
 
-.PHONY: synth floorplan place place-timing cts groute route eco final stage-timing ci-flow check-floorplan placed-picture routed-picture
+.PHONY: synth floorplan place place-timing cts groute route eco eco-hold final stage-timing ci-flow check-floorplan placed-picture routed-picture
 
 # synthesis, from the RTL
 synth:
@@ -45,12 +45,18 @@ route:
 	test -f $(IOSM_RESULTS)/5_1_grt.odb || $(MAKE) -f flow/flow.mk groute
 	$(IOSM_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) -f flow/flow.mk eco
+	$(MAKE) -f flow/flow.mk eco-hold
 	IOSM_ECO_ODB=$(IOSM_RESULTS)/5_route.odb openroad -exit -no_splash flow/eco_names.tcl
 
 # Timing repair with extracted parasitics, on the routed database in place.
 # It refuses a database that already holds it.
 eco:
 	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The last hold misses after the ECO's routing, one buffer at each endpoint,
+# on the routed database in place. It refuses a database that holds it.
+eco-hold:
+	$(IOSM_FLOW) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
 
 # metal fill, final reports and the GDS, from the routed database
 final:
