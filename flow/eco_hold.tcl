@@ -5,8 +5,8 @@
 # than it is, and its hold drops after routing: by 6.8 and 11.7 ps at an SRAM
 # data input in the release runs (runs/21_release_run.rst). This stage reads
 # the extraction again, puts one buffer in front of each endpoint whose hold
-# slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes only
-# the nets of the new and moved cells.
+# slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes the
+# signal wires again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -106,24 +106,18 @@ if {[dict size $ends]} {
   }
   global_route -end_incremental
   global_connect
-  puts "eco_hold: [dict size $touched] nets to route"
+  puts "eco_hold: [dict size $touched] nets on new or moved cells"
 
-  # The router can stop on a pin of an untouched net that it finds without
-  # an access point (DRT-1231); that net's wires go too, and it runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "eco_hold: detailed routing failed: $message"
-    }
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    set db_net [$block findNet [get_full_name $net]]
-    puts "eco_hold: routing attempt $attempt stopped at $pin_name, net [$db_net getName] routed again"
-    if {[$db_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$db_net getWire]
+  # Routing only these nets made the router take every net from its guides
+  # over the standing wires (758,760 violations at 30% of the first pass on
+  # the release database of 2d380d5), so every signal wire is routed again
+  # from the kept guides, as in flow/eco.tcl.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
       error "net [$net getName] has no wires after detailed routing"

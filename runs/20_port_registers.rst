@@ -111,5 +111,21 @@ buffered.
 Release run
 -----------
 
-The release run of the commit that holds this change decides the item; its
-figures are in the release record.
+The release run of 2d380d5 (``runs/21_release_run.rst``) built the same tree:
+its ``4_cts.odb`` and ``5_1_grt.odb`` are byte for byte those of the trial
+above. Sign-off on its final database:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk  pass  0.038582 ns (at most 0.0588),
+     cutter.address_high_next[27]$_DFFE_PP_/CLK at 0.4322, mean 0.4708; 0 of 1099 port registers over
+   port_skew/func/TT/core_clk  pass  0.028693 ns, paths.issued[243]$_SDFFE_PP0P_/CLK at 0.3762, mean 0.3475
+   port_skew/func/FF/core_clk  pass  0.023492 ns, paths.issued[243]$_SDFFE_PP0P_/CLK at 0.3007, mean 0.2772
+
+At SS that is 38.6 ps against 69.5 ps in the release run of 503298b. The
+reading of the figures given above does not hold on this run: our SS session
+on the same database and parasitics gives a late-arrival mean of 500.6 ps and,
+read that way, a worst of -54.6 ps (``ingress.entries[0][35]``), while
+sign-off printed a mean of 470.8 ps and 38.6 ps. The margin to trust is
+sign-off's own figure, 20.2 ps at SS; the reading served only to choose the
+limit of the hook.
