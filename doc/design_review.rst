@@ -201,6 +201,10 @@ testbench rather than the specification's architecture.
        hold at FF, and flat timing at the DPU top reads hold a few ps
        worse than the block alone.
      - medium
-     - The routed ECO repairs hold with a 5 ps margin and setup with 5 ps.
-       The integration notes give the block's hold figure to check flat.
-     - release run (``runs/19_release_run.rst``), :doc:`integration`
+     - The routed ECO repairs hold with a 5 ps margin and setup with 5 ps;
+       a last hold stage after it buffers endpoints that routing left under
+       3 ps. Release database: setup +33.0 ps at SS, hold +1.4 ps at FF,
+       below the +4.7 ps asked. The integration notes give the block's
+       hold figure to check flat.
+     - release runs (``runs/19_release_run.rst``,
+       ``runs/21_release_run.rst``), :doc:`integration`

@@ -236,8 +236,8 @@ grid. The second instance keeps the same sites if it stands a multiple of
 
 The static drop is at most 2% per rail inside the block, which is the
 block's share of the DPU's limit, because the drops of the two levels add.
-In the release run of 503298b the block drops 0.91% on VDD, 1.58% on VSS and
-0.02% on VDDA (estimate: each SRAM counted at 1.5 mW). The DPU's own drop
+On the release database the block drops 0.91% on VDD, 1.58% on VSS and 0.02% on VDDA (estimate: each SRAM
+counted at 1.5 mW). The DPU's own drop
 from its bumps to the block's M9 must fit in the rest of its limit. A
 different bump placement needs the block's drop analysed again.
 
@@ -292,8 +292,8 @@ model, and gives each output one clock-to-output table, from its late
 arrival. The model therefore reads setup and hold at the inputs, and hold at
 the AHB outputs, better than the block's own flat timing. It reads setup at
 the host and transport outputs worse, for a reason we have not traced. The
-read-back measured model minus flat on the database of the release run of
-503298b (``runs/16_views_readback.rst``), on the worst path of each group:
+read-back measured model minus flat on the release database
+(``runs/21_release_run.rst``), on the worst path of each group:
 
 .. list-table::
    :header-rows: 1
@@ -305,34 +305,34 @@ read-back measured model minus flat on the database of the release run of
      - FF (ps)
    * - host inputs
      - setup, hold
-     - +14.1, +25.0
-     - +10.7, +18.6
-     - +11.2, +15.1
+     - +14.0, +24.7
+     - +10.8, +18.7
+     - +8.8, +15.0
    * - host outputs
      - setup, hold
-     - -26.7, -3.3
-     - -19.2, -3.6
-     - -14.7, -3.1
+     - -27.0, -3.7
+     - -19.8, -4.2
+     - -15.0, -3.4
    * - transport inputs
      - setup, hold
-     - +16.3, +31.2
-     - +12.4, +23.3
-     - +10.0, +18.7
+     - +16.4, +29.9
+     - +12.6, +22.4
+     - +10.1, +18.1
    * - transport outputs
      - setup, hold
-     - -32.4, -7.8
-     - -22.5, -6.3
-     - -17.2, -5.4
+     - -32.7, -2.2
+     - -23.0, -2.3
+     - -17.4, -2.4
    * - AHB inputs
      - setup, hold
-     - +25.5, +10.2
-     - +18.3, +7.8
-     - +14.2, +6.5
+     - +25.7, +10.7
+     - +18.5, +8.3
+     - +14.4, +6.8
    * - AHB outputs
      - setup, hold
-     - +2.2, +84.8
-     - +2.0, +59.0
-     - +1.7, +45.0
+     - +3.3, +94.9
+     - +1.9, +70.6
+     - +1.6, +55.5
 
 A positive figure means the model is optimistic. At the top, the hold of
 every path that crosses the block's boundary must therefore be checked flat,
@@ -342,21 +342,23 @@ margin.
 Hold at the ports, checked flat
 -------------------------------
 
-The block's worst hold in the release run of 503298b is +3.6 ps at FF
-(``issue.reissue_entry[46]`` into a sub-command SRAM's ``wd_in[46]``, an
-estimate, since the SRAM view is typical only) and +12.6 ps at SS. Flat timing of a top
-reads hold inside a block 4 to 6 ps worse than the block alone, so the DPU
-must time both instances flat at FF and SS. Read ``iosm.v`` once, link the top, and
-read the SPEF once per instance, for example ``read_spef -path u_port0
-iosm.spef``. The exceptions inside the block (crossings, reset bounds and the
-scan lockup latches) are in ``iosm_func_block.sdc`` and must be carried into
-the top's constraints for each instance. The flat hold at the inputs counts no
-driving cell, so the top's own driver and wire add to it. On the release
-database it is -0.6 ps at SS (``host_sqe_data[34]``), +4.3 ps at TT and
-+5.6 ps at FF on the host inputs, +11.0 ps at FF on the transport inputs and
-+12.3 ps at FF on the AHB inputs. Sign-off, which counts a ``BUFx4`` driver,
-reads +12.6 ps on the same host path at SS, so a driver no faster than that
-keeps the path clean.
+The block's worst hold on the release database is +1.4 ps at FF
+(``ingress.entries[0][58]`` into a descriptor SRAM's data input, an estimate,
+since the SRAM view is typical only) and +10.2 ps at SS. Flat timing of a top reads hold inside a block 4 to 6 ps
+worse than the block alone, so the DPU must time both instances flat at FF
+and SS. Read ``iosm.v`` once, link the top, and read the SPEF once per
+instance, for example ``read_spef -path u_port0 iosm.spef``. The exceptions
+inside the block (crossings, reset bounds and the scan lockup latches) are in
+``iosm_func_block.sdc`` and must be carried into the top's constraints for
+each instance. The flat hold at the inputs counts no driving cell, so the
+top's own driver and wire add to it. On the release database the read-back
+reads it at -1.9 ps at SS (``host_sqe_data[10]``), +2.8 ps at TT and +0.6 ps
+at FF on the host inputs, +3.4 ps at FF on the transport inputs and +18.0 ps
+at FF on the AHB inputs; over all inputs the worst is ``scan_in[5]`` into a
+scan input, at -6.0 ps at SS, -4.0 ps at TT and -3.9 ps at FF. Sign-off,
+which counts a ``BUFx4`` driver at every input, reads no hold miss there, so
+a driver no faster than that keeps these paths clean, and a faster one or a
+direct connection needs the hold checked flat.
 
 Test
 ----
@@ -369,11 +371,12 @@ at 0.
 Known weaknesses
 ----------------
 
-- The block is not signed off at the current commit. The release run missed
-  the port register skew of ``core_clk`` at SS (69.5 ps against 58.8 ps).
-  Its hold, setup, slew, drop and rule figures all pass.
-- Hold at FF is +3.6 ps, and flat timing at the top can read it a few
-  picoseconds worse.
+- The release database was made in two pieces (the release run of 2d380d5
+  to its routed ECO, then the last hold stage of 447a869 and the stages after
+  it); one clean-clone run of 447a869 has not been made.
+- Hold at FF is +1.4 ps, and flat timing at the top can read it a few
+  picoseconds worse. The flat hold at the inputs, with no driving cell,
+  misses by up to 6.0 ps (see Hold at the ports).
 - The block's sign-off timing rests on the SRAMs' typical-only views with
   a 10% derate, and its drop and power on each SRAM at 1.5 mW, so those
   figures are estimates. No port arc of the ``func`` model passes an SRAM.

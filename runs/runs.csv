@@ -22,3 +22,7 @@ packed arrays,routed ECO,13.1,0,4.7,0 (detailed route),0,6947,ab9c42b (ECO on th
 sensor M7 pins,global route,13.1,0,,0,,,"4db8326 netlist with the sensor change (3,741 hold buffers at the tree; 216 at global route; runs/17_sensor_pins.rst)"
 release 503298b,routed ECO,34.6,0,3.6,0,0,7036,"503298b (release run, 2 h 30 min; SIGNOFF FAIL on port skew 69.5 ps and an ECO name clash, renamed; runs/19_release_run.rst)"
 port balance trial,global route,7.5,0,,0,,,"flow/hooks/port_balance.tcl on the 503298b placement (3,845 hold buffers at the tree; runs/19_release_run.rst)"
+port balance through logic,global route,8.0,0,,0,,,"2d380d5 flow on the 503298b placement (172 leaf net buffers, 4,745 hold buffers at the tree, 103 at global route; runs/20_port_registers.rst)"
+release 2d380d5,routed ECO,28.3,0,-1.7,0,0,7100,"2d380d5 (release run, 2 h 40 min; SIGNOFF FAIL on one FF hold endpoint and a stale pending row; port skew 38.6 ps; runs/21_release_run.rst)"
+ECO margin 10 ps,routed ECO,32.3,0,-1.7,0,,,"c2cc7f9 ECO alone on the pre-ECO database of 2d380d5 (setup from the ECO's own report after routing, hold from signoff; 473 hold buffers; 8 slew pins over in signoff; runs/21_release_run.rst)"
+release database,last hold stage,33.0,0,1.4,0,0,7101,"447a869 last hold stage on the routed database of 2d380d5, then final and make signoff: SIGNOFF PASS (5 hold buffers; port skew 38.5 ps; runs/21_release_run.rst)"
