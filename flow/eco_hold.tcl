@@ -6,7 +6,8 @@
 # data input in the release runs (runs/21_release_run.rst). This stage reads
 # the extraction again, puts one buffer in front of each endpoint whose hold
 # slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes the
-# signal wires again.
+# signal wires again. That full re-route moves hold at the endpoints it does
+# not buffer too, so the margin allows for it (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -56,6 +57,17 @@ foreach corner {slow fast} {
   }
 }
 puts "eco_hold: [dict size $ends] endpoints with hold slack under $margin ps"
+
+# A buffer costs setup at SS: an endpoint with less setup slack than
+# IOSM_LAST_HOLD_SETUP_FLOOR (ps) keeps its path and is listed.
+set floor $::env(IOSM_LAST_HOLD_SETUP_FLOOR)
+dict for {name slack} $ends {
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < $floor} {
+    puts [format "eco_hold: %s left at %.2f ps of hold, setup slack %.2f ps" $name $slack $setup]
+    dict unset ends $name
+  }
+}
 
 if {[dict size $ends]} {
   set_dont_use $::env(DONT_USE_CELLS)
