@@ -1,5 +1,6 @@
 # Timing and slew repair on the routed design, with extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/check_guides.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 if {[odb::dbBoolProperty_find $block iosm_eco] ne "NULL"} {
@@ -156,6 +157,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $touched] nets on changed cells, $unrouted nets to route"
+
+iosm_check_guides $block eco
 
 # Every signal wire is routed again from the kept guides. Routing only the
 # changed nets ended either on untouched nets ("pin not visited") or, with

@@ -9,6 +9,7 @@
 # signal wires again. That full re-route moves hold at the endpoints it does
 # not buffer too, so the margin allows for it (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/check_guides.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 if {[odb::dbBoolProperty_find $block iosm_eco_hold] ne "NULL"} {
@@ -72,6 +73,10 @@ dict for {name slack} $ends {
 if {[dict size $ends]} {
   set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
+  # The incremental global route must be open before the first edit: a net
+  # made before it got no guide, and the router then left it unrouted (44
+  # of 404 new nets on the release run of 4763bff).
+  global_route -start_incremental
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -84,7 +89,6 @@ if {[dict size $ends]} {
   }
 
   # Only the new cells may move.
-  global_route -start_incremental
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -119,6 +123,8 @@ if {[dict size $ends]} {
   global_route -end_incremental
   global_connect
   puts "eco_hold: [dict size $touched] nets on new or moved cells"
+
+  iosm_check_guides $block eco_hold
 
   # Routing only these nets made the router take every net from its guides
   # over the standing wires (758,760 violations at 30% of the first pass on
