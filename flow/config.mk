@@ -74,16 +74,13 @@ export HOLD_SLACK_MARGIN = 10
 # routing leaves go to flow/eco_hold.tcl, with its own margin.
 export IOSM_ECO_HOLD_MARGIN = 5
 # The last hold stage (flow/eco_hold.tcl) routes every signal wire again,
-# which moves hold at the endpoints it leaves alone. On the release
-# database of 447a869, the extractions before and after it gave 7,115
-# endpoints under 20 ps of hold at FF: the change was -1.6 ps at the first
-# percentile and down to -4.2 ps away from the five buffered endpoints, and a
-# margin of 3 ps ended at +1.36 ps (runs/22_release_run.rst). 10 ps buffers
-# about 415 endpoints there, leaves room for that move, and for the few ps
-# that flat timing of the top reads worse inside a block. No endpoint among
-# those 415 had under 73 ps of setup slack at SS; one under the floor
-# below keeps its path and is listed in the stage's log.
-export IOSM_LAST_HOLD_MARGIN = 10
+# which moves hold at the endpoints it leaves alone, and a larger margin does
+# not buy that back (runs/22_release_run.rst). On the same routed ECO
+# database, 3 ps buffered 5 endpoints and ended at +1.36 ps at FF; 10 ps
+# buffered 404 and ended at -0.87 ps, at an endpoint that had read +12.23 ps
+# before, because the re-route drew one net on its path with 7.85 fF where
+# the ECO's route had 13.20 fF. The margin stays at 3 ps.
+export IOSM_LAST_HOLD_MARGIN = 3
 export IOSM_LAST_HOLD_SETUP_FLOOR = 40
 # The first routed pass ended 5% over the slew limit on long scan nets.
 export SLEW_MARGIN = 10

@@ -7,7 +7,7 @@
 # the extraction again, puts one buffer in front of each endpoint whose hold
 # slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes the
 # signal wires again. That full re-route moves hold at the endpoints it does
-# not buffer too, so the margin allows for it (flow/config.mk).
+# not buffer too, by up to 13 ps in the release runs (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/check_guides.tcl
 load_design 5_route.odb 5_route.sdc
