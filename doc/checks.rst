@@ -185,133 +185,6 @@ Figures of the release database (``runs/21_release_run.rst``), all through
      - PASS, skew 135, 28 and 42 ps at SS and 77, 16 and 20 ps at FF
        (``core_clk``, ``fabric_clk``, ``ref_clk``)
    * - ``sensor_pins.py``
-     - setup and hold at the sensor's enable and trim pins, and the capture
-       of code and valid, in ``func`` at SS and FF
-     - no negative slack, with checks of 0.4 ns and 0.15 ns at the inputs
-     - the placed database and an earlier clock-tree database, where enable
-       and trim missed hold by up to 103 ps at FF
-
-Scan shift
-----------
-
-The chains are traced in the netlist itself, from each ``scan_out`` bit back
-through buffers, inverters and lockup latches (``DLLx1``) to its
-``scan_in`` bit. Every ``SDFH`` flop drives only QN, so each one inverts, and
-a chain of odd length inverts the pattern. The traced chains must match the
-chain list that the stitching step writes (``scan_chains.json``), flop for
-flop.
-
-Verilator then simulates the netlist in shift mode: ``scan_mode`` and
-``scan_en`` at 1, and ``core_clk``, ``fabric_clk`` and ``ref_clk`` from one
-10 ns clock in phase. Flops start from random values. A random pattern of
-twice the longest chain plus 256 bits goes into each ``scan_in``, and the
-256 bits after the chain's length must come out of ``scan_out`` with the
-chain's parity. Where a chain is broken, the script also searches the output
-for the pattern at any offset and says where it appears, if at all.
-
-Cells come from the kit's Liberty files, which Yosys turns into Verilog
-models. Yosys leaves out the clock gates, because their Liberty describes them
-by a state table, so every ``ICG`` cell gets a small model with a latch that
-is open while ``CLK`` is low. The SRAMs and the sensor use the models in
-``macros/``. A netlist in which a lockup latch and its output net share one
-name (OpenROAD writes it so when the stitching named both alike) is read
-through a copy in which the net is renamed, and the script notes it.
-
-Power ratio
------------
-
-The specification limits standard-cell idle power to 15% of full load. Both
-figures come from the bench's own runs on the final netlist: ``test=idle``
-for the idle window (``idle_start_ns`` to ``idle_end_ns``) and
-``test=workload`` for full load (``steady_start_ns`` to ``steady_end_ns``).
-The bench writes no files, so a harness top (``power_harness``) instantiates
-it and dumps a VCD of ``dut``. Each test is run twice from the same seed. The
-first run must end in BENCH PASS and gives the window, and the second dumps
-exactly that window and must print the same start time.
-
-Power is computed by OpenROAD at the TT corner, which is also the corner that
-``signoff`` uses for its power figure by default, with the final SPEF and the
-``func`` SDC. Clocks are propagated. The SRAMs and the thermal sensor are left
-out of both figures, so the ratio covers the standard cells only, clock gates
-and clock buffers included. At least 95% of the cell outputs must take their
-activity from the VCD, or the check fails. A build of the gate-level bench
-takes about five minutes, and the runs take seconds.
-
-Vt share and utilization
-------------------------
-
-Both read the database alone. Filler and decap cells (LEF class CORE SPACER)
-are left out of both, and well taps are left out of the Vt count. Utilization
-counts cells, taps and macros over the core area, as in the Core size section
-of :doc:`floorplan`. The tolerance of 3 points around 53% allows for the
-repair and hold buffers that the routed design adds over the placed one.
-
-Clock trees
------------
-
-For each of ``core_clk``, ``fabric_clk`` and ``ref_clk`` at SS and FF, the
-script reports the register and macro clock pins, the buffers and clock gates
-between the port and them, the late rising arrival at every pin (insertion
-delay) with its spread (skew), and the range at the macro pins. The macro pins
-include the write clocks of the register files, which ``all_registers`` does
-not return. The specification sets no limit here, so the script fails only
-when a clock is not defined or not propagated, has no sinks or no buffer, or
-leaves a sink without an arrival.
-
-Clock-path slew
----------------
-
-Neither SDC sets a limit on clock-path slew (``set_max_transition
--clock_path``), so the project has no clock slew script. The slew at the clock
-pins is held by ``signoff`` itself (60 ps at TT for ASAP7).
-
-Clock gating on the RTL
------------------------
-
-Two gating rules of the specification (Clock gating) cannot be seen at the
-ports: an SRAM clock pin rises only in a cycle in which that SRAM is read or
-written, and no gate's ``SE`` is high while ``scan_mode`` is 0. The sign-off
-testbench may not look inside ``dut``, so ``tb/clock_gating.sh`` (``make
-clock-gating``, part of ``make ci``) builds a second top around it with
-watchers bound into the four SRAM models and the ``ICGx2`` gate cell, and
-runs every bench run on the RTL. A run fails on the first stray SRAM edge or
-high ``SE``, and it also counts the SRAM edges of the ``test=idle`` window.
-The check runs on the RTL only. On a netlist the gates from synthesis are
-``ICGx1`` cells without a watcher. It was seen to fail on RTL copies with a
-parent-context SRAM gate's enable or ``SE`` stuck at 1 (12 of 12 runs each,
-``runs/18_mutants.rst``).
-
-Results
--------
-
-Figures of the release run of 503298b (``runs/19_release_run.rst``), all
-through ``own-checks`` on its ``6_final`` before the name-only stage, which
-changes no cell or wire.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Database
-     - Result
-   * - ``scan_shift_sim.py``
-     - ``6_final`` (netlist written from it)
-     - PASS, 8 chains of 976 or 977 flops, 7,814 in all, each shifting
-       256 bits
-   * - ``power_ratio.py``
      - ``6_final``
-     - PASS, 8.0% (1.544 over 19.415 mW of standard cells at TT)
-   * - ``vt_share.py``
-     - ``6_final``
-     - PASS, 6.2% SLVT (3,220 of 51,659 cells)
-   * - ``utilization.py``
-     - ``6_final``
-     - PASS, 52.5% of 34,970 um2
-   * - ``clock_report.py``
-     - ``6_final``
-     - PASS, skew 129, 28 and 37 ps at SS and 74, 17 and 19 ps at FF
-       (``core_clk``, ``fabric_clk``, ``ref_clk``)
-   * - ``sensor_pins.py``
-     - ``6_final``
-     - PASS, worst input hold slack 15 ps, worst capture hold slack
-       1,735 ps, worst setup slack 7.7 ns (over SS and FF)
+     - PASS, worst slack at SS and FF: input hold +15 ps, input setup
+       +8,889 ps, capture hold +1,735 ps, capture setup +7,689 ps

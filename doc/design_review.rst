@@ -204,7 +204,11 @@ testbench rather than the specification's architecture.
      - The routed ECO repairs hold with a 5 ps margin and setup with 5 ps;
        a last hold stage after it buffers endpoints that routing left under
        3 ps. Release database: setup +33.0 ps at SS, hold +1.4 ps at FF,
-       below the +4.7 ps asked. The integration notes give the block's
-       hold figure to check flat.
+       below the +4.7 ps asked. A 10 ps margin in the last stage ended at
+       -0.87 ps, since each full re-route can draw a net on a hold path
+       anew (13.20 against 7.85 fF, 13 ps of hold), so the margin stays at
+       3 ps and the finding stays open. The integration notes give the
+       block's hold figure to check flat.
      - release runs (``runs/19_release_run.rst``,
-       ``runs/21_release_run.rst``), :doc:`integration`
+       ``runs/21_release_run.rst``, ``runs/22_release_run.rst``),
+       :doc:`integration`

@@ -138,6 +138,11 @@ the same net read 13.8 ps slow, that is with 13.8 ps of hold it does not
 have. A larger margin buffers more endpoints and changes more nets in the
 same way, which is why 10 ps ended where 5 ps did.
 
+Later reading (``runs/22_release_run.rst``): the route that the routed ECO
+of 2d380d5 drew gives this net 13.20 fF, and the next full route of the same
+guides 7.85 fF. The net's wire takes one of two shapes from one full route
+to the next, so the estimate above overstates it only against one of them.
+
 Last hold stage
 ---------------
 

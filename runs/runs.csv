@@ -26,3 +26,5 @@ port balance through logic,global route,8.0,0,,0,,,"2d380d5 flow on the 503298b 
 release 2d380d5,routed ECO,28.3,0,-1.7,0,0,7100,"2d380d5 (release run, 2 h 40 min; SIGNOFF FAIL on one FF hold endpoint and a stale pending row; port skew 38.6 ps; runs/21_release_run.rst)"
 ECO margin 10 ps,routed ECO,32.3,0,-1.7,0,,,"c2cc7f9 ECO alone on the pre-ECO database of 2d380d5 (setup from the ECO's own report after routing, hold from signoff; 473 hold buffers; 8 slew pins over in signoff; runs/21_release_run.rst)"
 release database,last hold stage,33.0,0,1.4,0,0,7101,"447a869 last hold stage on the routed database of 2d380d5, then final and make signoff: SIGNOFF PASS (5 hold buffers; port skew 38.5 ps; runs/21_release_run.rst)"
+release 4763bff,last hold stage,,,,0,,,"4763bff clean-clone make signoff, stopped after 11,506 s: byte for byte the run of 2d380d5 through the routed ECO, then 44 of 404 new nets without a route guide in the last hold stage (runs/22_release_run.rst)"
+last hold margin 10 ps,last hold stage,27.5,0,-0.9,0,0,7130,"aa37c24 last hold stage (10 ps, 404 hold buffers) on the routed ECO database of the 4763bff run, then final and make signoff: SIGNOFF FAIL on one FF hold endpoint (runs/22_release_run.rst)"

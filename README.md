@@ -19,8 +19,13 @@ at FF by 1.74 ps. The last hold stage `flow/eco_hold.tcl`, which 447a869 adds
 to `route` after the routed ECO, then ran on that run's routed database
 (57 min), followed by the final stage, the views and `make signoff`
 (`runs/21_release_run.rst`). A clean-clone run of 447a869 from the start,
-in one piece, has not been made; its stages before the ECO are those of
-2d380d5, whose trees and global routes repeat byte for byte at 8 threads.
+in one piece, has not been made; its stages through the routed ECO are
+those of 2d380d5, which the clean-clone run of 4763bff repeated byte for
+byte at 8 threads (`runs/22_release_run.rst`). The current flow differs from
+447a869 in the last hold stage only: it opens the incremental global route
+before its edits, both ECO stages check that every net has a route guide
+before their detailed route, and an endpoint with under 40 ps of setup slack
+is not buffered there. A run of the current flow to GDS has not been made.
 
 The RTL was frozen at commit 0902ff2, and two RTL changes were made since
 under the freeze rule (`doc/spec.rst`, RTL freeze).
@@ -81,7 +86,13 @@ Known weaknesses and open items:
 
 - The release database was made in two pieces: the release run of 2d380d5
   to its routed ECO, then the last hold stage of 447a869 on that database and
-  the stages after it. One clean-clone run of 447a869 has not been made.
+  the stages after it. The one clean-clone run since, of 4763bff
+  (`runs/22_release_run.rst`), repeated the release run of 2d380d5 byte for
+  byte through the routed ECO and then stopped in the last hold stage, which
+  left 44 new nets without a route guide; commit aa37c24 mends that. The
+  stage of aa37c24 with a 10 ps margin, run on that database, ended at
+  -0.87 ps of hold at FF, so that run gave SIGNOFF FAIL on that one
+  endpoint. A clean-clone run of the current commit has not been made.
 - Hold at FF is +1.4 ps, at a descriptor SRAM's data input. Flat timing of a
   top can read hold inside a block a few picoseconds worse than the block
   alone, so the DPU top must check these paths flat (`doc/integration.rst`).
@@ -89,11 +100,12 @@ Known weaknesses and open items:
   (`scan_in[5]` at SS) and -1.9 ps on the host inputs; sign-off, with a
   `BUFx4` at each input, reads no miss. The timing model reads hold at the
   AHB outputs better than flat timing, by up to 94.9 ps.
-- The routed ECO times the nets that its repairs change with global-route
-  estimates; on one net that read 5.5 fF more than the routed wire, and a
-  path through it lost 13.8 ps of hold after routing.
-  The last hold stage mends what is left, at the cost of a second full
-  detailed route (57 min).
+- Both routed ECO stages route every signal wire again from the kept guides,
+  and each full route can draw a net anew: one net on an SRAM data path
+  read 13.20 fF after one route and 7.85 fF after the next, and the path's
+  hold moved by 13 ps with it (`runs/22_release_run.rst`). A larger margin
+  in the last hold stage does not buy that back, so it stays at 3 ps, and
+  hold at FF above +4.7 ps is not reached.
 - Two mutants survive in `signoff`: two clock gates stuck open, which no
   port shows. `make clock-gating` catches both on the RTL, outside the
   sign-off testbench.
