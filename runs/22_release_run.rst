@@ -269,9 +269,11 @@ Own checks, in the same ``make signoff``:
    own checks: 0 of 6 failed
    make exit 2 after 5498 s          (the stage, final, views, signoff and own checks)
 
-Not run on
-this database: ``signoff run --release``, ``make readback`` for a record,
-and a routed picture for ``runs/``.
+In the same
+clone, ``make readback`` on this database's views gave ``readback: PASS,
+0 problems`` (83 s), and the routed picture was drawn; neither is carried
+into ``runs/``, since the database is not a release. ``signoff run
+--release`` was not run on it.
 
 Open
 ----
