@@ -4,10 +4,11 @@
 # the router then draws. A path that shares such a net reads slower there
 # than it is, and its hold drops after routing: by 6.8 and 11.7 ps at an SRAM
 # data input in the release runs (runs/21_release_run.rst). This stage reads
-# the extraction again, puts one buffer in front of each endpoint whose hold
-# slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes the
-# signal wires again. That full re-route moves hold at the endpoints it does
-# not buffer too, by up to 13 ps in the release runs (flow/config.mk).
+# the extraction of the routed database, puts one buffer in front of each
+# endpoint whose hold slack at either corner is under IOSM_LAST_HOLD_MARGIN
+# (ps), and routes only the nets of the new cells: every other net keeps the
+# wires that the extraction measured, so the endpoints that the stage leaves
+# alone keep their hold (runs/23_release_run.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/check_guides.tcl
 load_design 5_route.odb 5_route.sdc
@@ -21,10 +22,14 @@ unset_path_exceptions -setup -hold -from [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(IOSM_SDC)
 
-proc read_extraction {} {
+# The extraction runs in a child session (flow/extract_spef.tcl), since
+# extract_parasitics rewrites the wires that the router is to keep.
+proc read_extraction {odb} {
   set spef $::env(RESULTS_DIR)/5_route_hold.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(IOSM_EXTRACT_ODB) $odb
+  set ::env(IOSM_EXTRACT_SPEF) $spef
+  file delete -force $spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) flow/extract_spef.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -39,8 +44,7 @@ proc report_hold_eco {stage} {
   report_worst_slack -min
 }
 
-define_process_corner -ext_model_index 0 X
-read_extraction
+read_extraction $::env(RESULTS_DIR)/5_route.odb
 report_hold_eco "before"
 
 # endpoints under the margin, at either corner
@@ -126,21 +130,33 @@ if {[dict size $ends]} {
 
   iosm_check_guides $block eco_hold
 
-  # Routing only these nets made the router take every net from its guides
-  # over the standing wires (758,760 violations at 30% of the first pass on
-  # the release database of 2d380d5), so every signal wire is routed again
-  # from the kept guides, as in flow/eco.tcl.
+  # Every other net keeps its wires, and the router's first passes leave a
+  # net with wires alone. Routing only the changed nets had failed twice
+  # before (758,760 violations at 30% of the first pass on the release
+  # database of 2d380d5, and "pin not visited" in runs/14_routed_eco.rst),
+  # both times with an extraction in the same session ahead of the route.
+  # a net's wire, told apart by its entry and shape counts
+  proc wire_sign {wire} {
+    return "[$wire length] [$wire count]"
+  }
+  set kept {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      dict set kept [$net getName] [wire_sign [$net getWire]]
     }
   }
+  puts "eco_hold: [dict size $kept] nets keep their wires"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
+  set redrawn 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
       error "net [$net getName] has no wires after detailed routing"
     }
+    if {[dict exists $kept [$net getName]] && [wire_sign [$net getWire]] ne [dict get $kept [$net getName]]} {
+      incr redrawn
+    }
   }
+  puts "eco_hold: $redrawn of the nets that kept their wires were drawn again by the router (entry or shape count changed)"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
@@ -150,6 +166,6 @@ odb::dbBoolProperty_create $block iosm_eco_hold 1
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 if {[dict size $ends]} {
-  read_extraction
+  read_extraction $::env(RESULTS_DIR)/5_route.odb
   report_hold_eco "after"
 }
