@@ -73,15 +73,14 @@ export HOLD_SLACK_MARGIN = 10
 # routing (runs/21_release_run.rst), so it stays at 5 and the misses that
 # routing leaves go to flow/eco_hold.tcl, with its own margin.
 export IOSM_ECO_HOLD_MARGIN = 5
-# The last hold stage (flow/eco_hold.tcl) routes only the nets of its new
-# buffers, so the endpoints it leaves alone keep the hold they read. When
-# it still routed every signal wire again, 10 ps buffered 404 endpoints of
-# the routed ECO database of 4763bff, and the worst of them read +7.63 ps
-# at FF afterwards, while an endpoint it had left at +12.23 ps fell to
-# -0.87 ps under the re-route (runs/22_release_run.rst). With the other
-# wires kept, a 10 ps margin aims at the +4.7 ps of hold at FF of the
-# third pass.
-export IOSM_LAST_HOLD_MARGIN = 10
+# The last hold stage (flow/eco_hold.tcl) routes every signal wire again,
+# which moves hold at the endpoints it leaves alone, and a larger margin does
+# not buy that back (runs/22_release_run.rst). On the same routed ECO
+# database, 3 ps buffered 5 endpoints and ended at +1.36 ps at FF; 10 ps
+# buffered 404 and ended at -0.87 ps, at an endpoint that had read +12.23 ps
+# before, because the re-route drew one net on its path with 7.85 fF where
+# the ECO's route had 13.20 fF. The margin stays at 3 ps.
+export IOSM_LAST_HOLD_MARGIN = 3
 export IOSM_LAST_HOLD_SETUP_FLOOR = 40
 # The first routed pass ended 5% over the slew limit on long scan nets.
 export SLEW_MARGIN = 10

@@ -4,11 +4,10 @@
 # the router then draws. A path that shares such a net reads slower there
 # than it is, and its hold drops after routing: by 6.8 and 11.7 ps at an SRAM
 # data input in the release runs (runs/21_release_run.rst). This stage reads
-# the extraction of the routed database, puts one buffer in front of each
-# endpoint whose hold slack at either corner is under IOSM_LAST_HOLD_MARGIN
-# (ps), and routes only the nets of the new cells: every other net keeps the
-# wires that the extraction measured, so the endpoints that the stage leaves
-# alone keep their hold (runs/23_release_run.rst).
+# the extraction again, puts one buffer in front of each endpoint whose hold
+# slack at either corner is under IOSM_LAST_HOLD_MARGIN (ps), and routes the
+# signal wires again. That full re-route moves hold at the endpoints it does
+# not buffer too, by up to 13 ps in the release runs (flow/config.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/check_guides.tcl
 load_design 5_route.odb 5_route.sdc
@@ -22,14 +21,10 @@ unset_path_exceptions -setup -hold -from [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(IOSM_SDC)
 
-# The extraction runs in a child session (flow/extract_spef.tcl), since
-# extract_parasitics rewrites the wires that the router is to keep.
-proc read_extraction {odb} {
+proc read_extraction {} {
   set spef $::env(RESULTS_DIR)/5_route_hold.spef
-  set ::env(IOSM_EXTRACT_ODB) $odb
-  set ::env(IOSM_EXTRACT_SPEF) $spef
-  file delete -force $spef
-  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) flow/extract_spef.tcl >@ stdout 2>@ stderr
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -44,7 +39,8 @@ proc report_hold_eco {stage} {
   report_worst_slack -min
 }
 
-read_extraction $::env(RESULTS_DIR)/5_route.odb
+define_process_corner -ext_model_index 0 X
+read_extraction
 report_hold_eco "before"
 
 # endpoints under the margin, at either corner
@@ -130,33 +126,21 @@ if {[dict size $ends]} {
 
   iosm_check_guides $block eco_hold
 
-  # Every other net keeps its wires, and the router's first passes leave a
-  # net with wires alone. Routing only the changed nets had failed twice
-  # before (758,760 violations at 30% of the first pass on the release
-  # database of 2d380d5, and "pin not visited" in runs/14_routed_eco.rst),
-  # both times with an extraction in the same session ahead of the route.
-  # a net's wire, told apart by its entry and shape counts
-  proc wire_sign {wire} {
-    return "[$wire length] [$wire count]"
-  }
-  set kept {}
+  # Routing only these nets made the router take every net from its guides
+  # over the standing wires (758,760 violations at 30% of the first pass on
+  # the release database of 2d380d5), so every signal wire is routed again
+  # from the kept guides, as in flow/eco.tcl.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set kept [$net getName] [wire_sign [$net getWire]]
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco_hold: [dict size $kept] nets keep their wires"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_drc.rpt -verbose 1
-  set redrawn 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
       error "net [$net getName] has no wires after detailed routing"
     }
-    if {[dict exists $kept [$net getName]] && [wire_sign [$net getWire]] ne [dict get $kept [$net getName]]} {
-      incr redrawn
-    }
   }
-  puts "eco_hold: $redrawn of the nets that kept their wires were drawn again by the router (entry or shape count changed)"
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
@@ -166,6 +150,6 @@ odb::dbBoolProperty_create $block iosm_eco_hold 1
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 if {[dict size $ends]} {
-  read_extraction $::env(RESULTS_DIR)/5_route.odb
+  read_extraction
   report_hold_eco "after"
 }
