@@ -159,7 +159,9 @@ Results
 -------
 
 Figures of the release database (``runs/21_release_run.rst``), all through
-``own-checks`` in ``make signoff`` on its ``6_final``.
+``own-checks`` in ``make signoff`` on its ``6_final``. The clean-clone run
+of 9fda2db, which rebuilt that database byte for byte, gave the same
+figures (``runs/23_release_run.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -207,8 +207,12 @@ testbench rather than the specification's architecture.
        below the +4.7 ps asked. A 10 ps margin in the last stage ended at
        -0.87 ps, since each full re-route can draw a net on a hold path
        anew (13.20 against 7.85 fF, 13 ps of hold), so the margin stays at
-       3 ps and the finding stays open. The integration notes give the
+       3 ps and the finding stays open. A last stage that routes only the
+       nets of its new buffers stopped in the router (DRT-1231) and is not
+       in the flow. The clean-clone run of 9fda2db rebuilt the release
+       database with the same figures. The integration notes give the
        block's hold figure to check flat.
      - release runs (``runs/19_release_run.rst``,
-       ``runs/21_release_run.rst``, ``runs/22_release_run.rst``),
+       ``runs/21_release_run.rst``, ``runs/22_release_run.rst``,
+       ``runs/23_release_run.rst``),
        :doc:`integration`

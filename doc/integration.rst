@@ -371,11 +371,9 @@ at 0.
 Known weaknesses
 ----------------
 
-- The release database was made in two pieces (the release run of 2d380d5
-  to its routed ECO, then the last hold stage of 447a869 and the stages after
-  it); one clean-clone run of the current flow has not been made. The last
-  clean-clone run, of 4763bff, ended 0.87 ps short of hold at FF and is not
-  a release (``runs/22_release_run.rst``).
+- The release database was first made in two pieces; one clean-clone run
+  of 9fda2db, in one piece, has since rebuilt it byte for byte
+  (``runs/23_release_run.rst``).
 - Hold on some paths moves by up to 13 ps from one full detailed route to
   the next, since a net on them can take another shape; the release figure
   of +1.4 ps at FF holds for the release database only.

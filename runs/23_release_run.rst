@@ -87,3 +87,125 @@ Commit 9fda2db reverts beabea4, and the release run below uses the stage as
 in bc2ee6c. What stays open: a stage that keeps the other wires has to
 leave no violation next to a wire that it keeps, for example by taking the
 wires off every net that passes over a new buffer, and it was not tried here.
+
+Release run of 9fda2db
+----------------------
+
+.. code-block:: text
+
+   git clone <checkout> release7; cd release7; ln -s <cache>/release7_build build
+   make signoff SIGNOFF_ARGS=--record        # 8 threads, pinned in flow/config.mk
+   make exit 0 after 14099 s          (3 h 55 min)
+
+.. list-table:: Stages (wall clock, 8 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 6 min 49 s
+     - 46,088 cells at synthesis
+   * - clock tree, port balance and repair
+     - 2 min 55 s
+     - 172 leaf net buffers, 4,745 hold buffers
+   * - global route and repair
+     - 3 min 54 s
+     - overflow 0, 103 hold buffers
+   * - detailed route
+     - 61 min 34 s
+     - 0 violations
+   * - routed ECO (``flow/eco.tcl``)
+     - 64 min 32 s
+     - 5 slew buffers, 107 hold buffers, 0 violations
+   * - last hold stage (``flow/eco_hold.tcl``, 3 ps)
+     - 64 min 36 s
+     - 5 endpoints buffered, 10 nets, 0 violations
+   * - final stage, views, ``signoff``, own checks
+     - 30 min 22 s
+     - SIGNOFF PASS, own checks 0 of 6 failed
+
+``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and
+``5_route_pre_eco.odb`` are byte for byte those of the runs of 2d380d5 and
+4763bff, and the extraction after the routed ECO differs from theirs only in
+its date line. The last hold stage found the same five endpoints under
+3 ps as on the release database of ``runs/21_release_run.rst``, and its
+router counted the same violations pass by pass (19,022, 2,561, 1,927 and
+so on to 0):
+
+.. code-block:: text
+
+   eco_hold: 5 endpoints with hold slack under 3 ps
+   eco_hold: descriptors.g_bank[0].g_half[0].u_ram.ram/wd_in[89] at -1.74 ps
+   ...
+   eco_hold: 10 nets on new or moved cells
+   eco_hold: every signal net has a route guide
+   eco_hold: after     slow: core_clk 11.26 / 33.04
+
+Opening the incremental global route before the edits (aa37c24) did not
+change the stage's result with five buffers: its extraction after the
+stage, ``5_route.odb`` and ``6_final.odb`` are byte for byte those of the
+release database of ``runs/21_release_run.rst``, and ``6_final.gds`` is
+the same layout (KLayout ``LayoutDiff``); its bytes differ in 906 places,
+the dates of its records. So this one clean-clone run rebuilt release 1.0
+from committed files.
+
+Sign-off and own checks
+-----------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS iosm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   scan_shift_sim: PASS, 8 chains of 976 to 977 flops (7814 in all) shift 256 bits each
+   power_ratio: PASS, standard-cell idle power 7.9% of full load (1.547 over 19.680 mW at TT; limit 15%)
+   vt_share: PASS, SLVT 6.1% of 52484 cells (limit 32%), 5.2% of their area; LVT 49272, SLVT 3212
+   utilization: PASS, 52.7% of the 34970 um2 core (target 53 +- 3 points); cells 7101, taps 210, macros 11105 um2
+   clock_report: PASS, skew in ps core_clk SS 135, fabric_clk SS 28, ref_clk SS 42, core_clk FF 77, fabric_clk FF 16, ref_clk FF 20
+   sensor_pins: PASS, worst slack at SS and FF: capture hold 1735 ps, capture setup 7689 ps, input hold 15 ps, input setup 8889 ps
+   own checks: 0 of 6 failed
+
+The ``runs/signoff.csv`` that ``--record`` wrote in the clone and the routed
+picture drawn from its ``6_final`` (``make -f flow/flow.mk
+routed-picture``) are byte for byte the files already in ``runs/``. In
+the same clone, ``make readback`` gave ``readback: PASS, 0 problems`` (89 s) on this database's views, and ``signoff run signoff/iosm.toml --release -j 8
+--out build/signoff/release`` gave ``SIGNOFF PASS iosm: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults`` (1,005 s).
+
+.. list-table:: Figures from ``signoff`` on this run's database (the same as release 1.0)
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Setup WNS, func SS / TT / FF
+     - +33.0 / +214.5 / +286.9 ps; TNS 0
+   * - Setup WNS, shift SS / TT / FF
+     - +642.0 / +790.8 / +874.3 ps; TNS 0
+   * - Hold WNS, func SS / TT / FF
+     - +10.2 / +6.1 / +1.4 ps; TNS 0
+   * - Hold WNS, shift SS / TT / FF
+     - +10.2 / +6.1 / +2.8 ps; TNS 0
+   * - Port register skew, core_clk SS / TT / FF (limit 58.8 ps)
+     - 38.5 / 27.9 / 22.7 ps, 0 of 1,099 registers over
+   * - Clock pin slew at TT (limit 60 ps)
+     - 53.7 ps
+   * - Slew, worst at SS (limit 0.32 ns)
+     - 0.2833 ns, 0 pins over
+   * - Global-route overflow, router markers, DRC (markers in stock-broken rules not judged), LVS
+     - 0, 0, 0 (74,076), pass
+   * - Static IR drop VDD / VSS / VDDA
+     - 0.91 / 1.58 / 0.02%
+   * - Power at TT (workload, estimate)
+     - 65.4 mW
+   * - Cells: synthesis / sign-off count / placed
+     - 46,088 / 41,307 / 52,484
+   * - Die
+     - 150.012 x 238.68 um, 35,805 um2 (core 34,970 um2)
+
+Open
+----
+
+- Hold at FF is +1.4 ps against the +4.7 ps of the third pass. The routed
+  ECO and the last hold stage both route every signal wire again, and a
+  full route can draw a net on a hold path anew
+  (``runs/22_release_run.rst``); the stage that keeps the other wires
+  stopped on DRT-1231 (above).

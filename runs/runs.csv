@@ -28,3 +28,5 @@ ECO margin 10 ps,routed ECO,32.3,0,-1.7,0,,,"c2cc7f9 ECO alone on the pre-ECO da
 release database,last hold stage,33.0,0,1.4,0,0,7101,"447a869 last hold stage on the routed database of 2d380d5, then final and make signoff: SIGNOFF PASS (5 hold buffers; port skew 38.5 ps; runs/21_release_run.rst)"
 release 4763bff,last hold stage,,,,0,,,"4763bff clean-clone make signoff, stopped after 11,506 s: byte for byte the run of 2d380d5 through the routed ECO, then 44 of 404 new nets without a route guide in the last hold stage (runs/22_release_run.rst)"
 last hold margin 10 ps,last hold stage,27.5,0,-0.9,0,0,7130,"aa37c24 last hold stage (10 ps, 404 hold buffers) on the routed ECO database of the 4763bff run, then final and make signoff: SIGNOFF FAIL on one FF hold endpoint (runs/22_release_run.rst)"
+release 9fda2db,sign-off,33.0,0,1.4,0,0,7101,"9fda2db clean-clone make signoff SIGNOFF_ARGS=--record in one piece, 14,099 s at 8 threads: SIGNOFF PASS, own checks 0 of 6 failed; 5_route.odb and 6_final.odb byte for byte those of release 1.0 (runs/23_release_run.rst)"
+last hold stage keeping wires,last hold stage,,,,,,,"beabea4 stage (10 ps, 111 hold buffers) on a copy of the routed database of the 4763bff run: stopped in the router's third pass on DRT-1231 after 2,288 s (runs/23_release_run.rst)"

@@ -10,30 +10,28 @@ macros and a thermal sensor. The DPU carries two instances.
 
 <img src="runs/routed.png" alt="routed design" width="240">
 
-Release 1.0 is declared on the database signed off here, built by the flow
-of commit 447a869: `signoff` gives SIGNOFF PASS on it, with nothing open in
-`signoff/pending`, and every own check of `doc/checks.rst` passes. It comes
-from the release run of 2d380d5, one `make signoff SIGNOFF_ARGS=--record`
-from a clean clone (2 h 40 min at 8 threads), which missed one hold endpoint
-at FF by 1.74 ps. The last hold stage `flow/eco_hold.tcl`, which 447a869 adds
-to `route` after the routed ECO, then ran on that run's routed database
-(57 min), followed by the final stage, the views and `make signoff`
-(`runs/21_release_run.rst`). A clean-clone run of 447a869 from the start,
-in one piece, has not been made; its stages through the routed ECO are
-those of 2d380d5, which the clean-clone run of 4763bff repeated byte for
-byte at 8 threads (`runs/22_release_run.rst`). The current flow differs from
+Release 1.0 is declared on the database signed off here: `signoff` gives
+SIGNOFF PASS on it, with nothing open in `signoff/pending`, and every own
+check of `doc/checks.rst` passes. It was first made in two pieces, the
+release run of 2d380d5 and then the last hold stage of 447a869 on that
+run's routed database (`runs/21_release_run.rst`). One `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 9fda2db, in one piece at 8
+threads (3 h 55 min), has since rebuilt it: its `5_route.odb` and
+`6_final.odb` are byte for byte those of release 1.0, and its GDS is the
+same layout (`runs/23_release_run.rst`). The flow of 9fda2db differs from
 447a869 in the last hold stage only: it opens the incremental global route
 before its edits, both ECO stages check that every net has a route guide
-before their detailed route, and an endpoint with under 40 ps of setup slack
-is not buffered there. A run of the current flow to GDS has not been made.
+before their detailed route, and an endpoint with under 40 ps of setup
+slack is not buffered there. Later commits change records only.
 
 The RTL was frozen at commit 0902ff2, and two RTL changes were made since
 under the freeze rule (`doc/spec.rst`, RTL freeze).
 
 ## Targets
 
-Figures are from `signoff` and the own checks on the release database
-(`runs/21_release_run.rst`), unless a row says otherwise.
+Figures are from `signoff` and the own checks on the release database, as
+rebuilt by the clean-clone run of 9fda2db (`runs/23_release_run.rst`; the
+same figures as in `runs/21_release_run.rst`), unless a row says otherwise.
 
 | Target | Specification | Measured | Run (commit) | Status |
 | --- | --- | --- | --- | --- |
@@ -66,17 +64,17 @@ Figures are from `signoff` and the own checks on the release database
 | Sensor pins | setup and hold at SS and FF | worst input hold +15 ps, capture hold +1,735 ps, input setup +8,889 ps, capture setup +7,689 ps (SS and FF) | `scripts/sensor_pins.py` | met |
 | Structure, crossings | `signoff` | pass, with 317 constant outputs, 413 unread inputs and 12 crossing entries listed | `signoff` structure, crossings | met |
 | Pin edges, keep-outs, layers | plan | pass | `scripts/check_floorplan.py` in `make ci` | met on the placed design |
-| Hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, sensor views | built from the release database and read back at a two-instance top: `readback: PASS, 0 problems` | `make views`, `make readback` (`runs/21_release_run.rst`) | met, release 1.0 |
+| Hand-off views | GDS, abstract, timing models, netlist, SPEF, SDC, sensor views | built from the release database and read back at a two-instance top: `readback: PASS, 0 problems` | `make views`, `make readback` (`runs/21_release_run.rst`, `runs/23_release_run.rst`) | met, release 1.0 |
 | Murphi models | ordering and replay rules | no error; each fault switch gives its counterexample | `make model` | met |
 
 Exit criteria of the requirements:
 
 | Exit criterion | Result | Where |
 | --- | --- | --- |
-| Sign-off passes, with SRAM-based figures marked as estimates | SIGNOFF PASS, and `signoff run --release` gives `SIGNOFF PASS iosm: 28 passed` on the release database; timing, power and drop that rest on the SRAMs are estimates (typical-only views with a 10% derate, 1.5 mW an SRAM) | `runs/21_release_run.rst`, `runs/signoff.csv` |
+| Sign-off passes, with SRAM-based figures marked as estimates | SIGNOFF PASS, and `signoff run --release` gives `SIGNOFF PASS iosm: 28 passed` on the release database; timing, power and drop that rest on the SRAMs are estimates (typical-only views with a 10% derate, 1.5 mW an SRAM) | `runs/21_release_run.rst`, `runs/23_release_run.rst`, `runs/signoff.csv` |
 | Idle over full load below 15%, from the bench's idle and sustained runs | 7.9% (1.547 over 19.680 mW of standard cells at TT) | `scripts/power_ratio.py` |
 | The sensor pins meet setup and hold at both corners | worst input hold +15 ps, capture hold +1,735 ps, input setup +8,889 ps, capture setup +7,689 ps (SS and FF) | `scripts/sensor_pins.py` |
-| Hand-over: GDS, abstract, timing model, sensor views and a record of what was run | built by `make` into `build/views/`, read back at a top of two instances, record in `runs/21_release_run.rst` and `doc/integration.rst` | `make views`, `make readback` |
+| Hand-over: GDS, abstract, timing model, sensor views and a record of what was run | built by `make` into `build/views/`, read back at a top of two instances, record in `runs/21_release_run.rst`, `runs/23_release_run.rst` and `doc/integration.rst` | `make views`, `make readback` |
 
 Every timing figure rests on the SRAMs' typical-only views with a 10%
 derate, and power and IR drop on the SRAMs at 1.5 mW each, so those figures
@@ -84,15 +82,6 @@ are estimates.
 
 Known weaknesses and open items:
 
-- The release database was made in two pieces: the release run of 2d380d5
-  to its routed ECO, then the last hold stage of 447a869 on that database and
-  the stages after it. The one clean-clone run since, of 4763bff
-  (`runs/22_release_run.rst`), repeated the release run of 2d380d5 byte for
-  byte through the routed ECO and then stopped in the last hold stage, which
-  left 44 new nets without a route guide; commit aa37c24 mends that. The
-  stage of aa37c24 with a 10 ps margin, run on that database, ended at
-  -0.87 ps of hold at FF, so that run gave SIGNOFF FAIL on that one
-  endpoint. A clean-clone run of the current commit has not been made.
 - Hold at FF is +1.4 ps, at a descriptor SRAM's data input. Flat timing of a
   top can read hold inside a block a few picoseconds worse than the block
   alone, so the DPU top must check these paths flat (`doc/integration.rst`).
@@ -100,12 +89,16 @@ Known weaknesses and open items:
   (`scan_in[5]` at SS) and -1.9 ps on the host inputs; sign-off, with a
   `BUFx4` at each input, reads no miss. The timing model reads hold at the
   AHB outputs better than flat timing, by up to 94.9 ps.
-- Both routed ECO stages route every signal wire again from the kept guides,
-  and each full route can draw a net anew: one net on an SRAM data path
-  read 13.20 fF after one route and 7.85 fF after the next, and the path's
-  hold moved by 13 ps with it (`runs/22_release_run.rst`). A larger margin
-  in the last hold stage does not buy that back, so it stays at 3 ps, and
-  hold at FF above +4.7 ps is not reached.
+- Hold at FF above the +4.7 ps of the third pass is not reached. Both
+  routed ECO stages route every signal wire again from the kept guides, and
+  each full route can draw a net anew: one net on an SRAM data path read
+  13.20 fF after one route and 7.85 fF after the next, and the path's hold
+  moved by 13 ps with it (`runs/22_release_run.rst`), so a larger margin in
+  the last hold stage does not buy hold back and it stays at 3 ps. A last
+  hold stage that routes only the nets of its new buffers ran once on a
+  copy of a routed database and stopped in the router on a pin of a net
+  that had kept its wires (DRT-1231, `runs/23_release_run.rst`); it is not
+  in the flow.
 - Two mutants survive in `signoff`: two clock gates stuck open, which no
   port shows. `make clock-gating` catches both on the RTL, outside the
   sign-off testbench.
