@@ -164,10 +164,11 @@ Sign-off and own checks
    sensor_pins: PASS, worst slack at SS and FF: capture hold 1735 ps, capture setup 7689 ps, input hold 15 ps, input setup 8889 ps
    own checks: 0 of 6 failed
 
-The ``runs/signoff.csv`` that ``--record`` wrote in the clone and the routed
-picture drawn from its ``6_final`` (``make -f flow/flow.mk
-routed-picture``) are byte for byte the files already in ``runs/``. In
-the same clone, ``make readback`` gave ``readback: PASS, 0 problems`` (89 s) on this database's views, and ``signoff run signoff/iosm.toml --release -j 8
+The ``runs/signoff.csv`` that ``--record`` wrote in the clone and the
+routed picture drawn from its ``6_final`` (``make -f flow/flow.mk
+routed-picture``) are byte for byte the files already in ``runs/``. In the
+same clone, ``make readback`` gave ``readback: PASS, 0 problems`` (89 s) on
+this database's views, and ``signoff run signoff/iosm.toml --release -j 8
 --out build/signoff/release`` gave ``SIGNOFF PASS iosm: 28 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults`` (1,005 s).
 
