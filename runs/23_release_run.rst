@@ -23,9 +23,9 @@ off every signal net).
 Each trial below ran on a copy of the routed database that the run of
 4763bff left after its 10 ps hold stage (``5_route.odb`` of
 ``runs/22_release_run.rst``, hold at FF -0.87 ps), in a build folder of its
-own, with 6 or 8 threads. Trial 2 shared the machine with a start of the
-release run, and trial 3 with another start for its last 3 minutes; both
-starts were stopped by hand (below).
+own, with 6 or 8 threads. Trials 1 and 2 shared the machine with a start
+of the release run, and trial 3 with another start for its last 2 minutes;
+both starts were stopped by hand (below).
 
 .. list-table:: Trials on that database
    :header-rows: 1
@@ -41,7 +41,7 @@ starts were stopped by hand (below).
      - as 1, but the extraction read from the SPEF file written after the
        10 ps stage, with no ``extract_parasitics`` in the session
      - 0 violations at 10% and 20%, 271 at 30% and 40%, 23.2 GB; stopped to
-       leave memory to a release run
+       run trial 3
    * - 3
      - stage of beabea4 at 10 ps, extraction in a child session
        (``flow/extract_spef.tcl`` of that commit), every net but those of
@@ -95,7 +95,7 @@ Release run of 9fda2db
 
 Two earlier starts of the release run in this session were stopped by
 hand and are not counted: one of bc2ee6c after 27 min, in its detailed
-route, to leave memory to the trials, and one of beabea4 after 3 min, once
+route, to leave memory to trial 2, and one of beabea4 after 3 min, once
 trial 3 had stopped.
 
 .. code-block:: text
