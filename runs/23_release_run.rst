@@ -93,7 +93,7 @@ wires off every net that passes over a new buffer, and it was not tried here.
 Release run of 9fda2db
 ----------------------
 
-Two earlier starts of the release run in this session were stopped by
+Two earlier starts of the release run, just before it, were stopped by
 hand and are not counted: one of bc2ee6c after 27 min, in its detailed
 route, to leave memory to trial 2, and one of beabea4 after 3 min, once
 trial 3 had stopped.
