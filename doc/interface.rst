@@ -242,7 +242,8 @@ initializing.
      - ``TSENSE_THRESHOLD``
      - RW
      - 0x3FF
-     - [9:0] alarm threshold
+     - [9:0] alarm threshold, [25:16] alarm hysteresis (new in release 1.1,
+       see below)
    * - 0x028
      - ``TSENSE_STATUS``
      - RO

@@ -89,7 +89,7 @@ domain has finished its own initialization.
    * - ``ref_rst_n``
      - 4 ``ref_clk`` cycles
      - Clears the sensor settings, the captured code and ``temp_alarm``. The
-       register file sends enable, trim and threshold again within one
+       register file sends enable, trim, threshold and hysteresis again within one
        transfer after the restart wait (see Configuration and crossings), so
        the sensor runs with the programmed values without any software
        action. ``temp_alarm`` is valid again from the first code captured
@@ -514,7 +514,7 @@ mdts_shift[PATHS-1:0][4:0], path_enable[PATHS-1:0], lba_shift[3:0],
 stripe_shift[4:0]}``. Because it is sent again as soon as a transfer ends, a
 reset of either side is followed by a complete copy within one round trip
 (at most 13 ``core_clk`` cycles were measured), with no refresh request. The
-same scheme sends the sensor enable, trim and threshold from ``fabric_clk`` to
+same scheme sends the sensor enable, trim, threshold and hysteresis from ``fabric_clk`` to
 ``ref_clk``, and the last code and alarm from ``ref_clk`` back to
 ``fabric_clk``.
 
@@ -550,11 +550,49 @@ Thermal sensor
 The sensor (``thermal_sensor``, 10 x 8 um) runs on ``ref_clk``. Its code and
 valid change 1.8 ns after the rising edge, and its enable and trim need
 0.4 ns of setup and 0.15 ns of hold. ``tsense_ctrl`` drives enable and trim
-from flops, captures the code when valid is 1, and sets ``temp_alarm`` while
-the sensor is enabled and the last captured code is at least the threshold.
-``temp_alarm`` leaves from a flop. The sensor's views (LEF, Liberty at SS, TT
-and FF, behavioral model) are in ``macros/``. Its 0.3 mW comes from its own
-VDDA bump.
+from flops and captures the code when valid is 1. ``temp_alarm`` leaves from a
+flop. The sensor's views (LEF, Liberty at SS, TT and FF, behavioral model) are
+in ``macros/``. Its 0.3 mW comes from its own VDDA bump.
+
+The alarm has hysteresis, new in release 1.1. In release 1.0 ``temp_alarm``
+was high exactly while the last code was at least the threshold, so a code
+that hovered at the threshold raised and dropped it with each conversion, and
+the DPU's thermal management needs it to stay up until the die has cooled by
+a set amount. ``TSENSE_THRESHOLD[25:16]`` holds the hysteresis, reset 0, and
+travels to ``ref_clk`` with enable, trim and threshold in the same settings
+transfer. In every ``ref_clk`` cycle, with the settings that have arrived
+there, ``tsense_ctrl`` computes the next alarm value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alarm now
+     - Next alarm
+   * - any, with the sensor disabled
+     - 0
+   * - 0
+     - 1 when a code has been captured since ``ref_rst_n`` and the last code
+       is at least the threshold
+   * - 1
+     - 0 when the last code is below threshold minus hysteresis, computed
+       without wrap, else 1
+
+Where the hysteresis is at least the threshold, threshold minus hysteresis
+is zero or less, so the alarm stays up until the sensor is disabled or
+``ref_rst_n`` is asserted. A change of threshold or hysteresis while the
+alarm is up only moves the level at which it falls, and a threshold raised
+above the last code does not drop it while the code is still at or above
+threshold minus hysteresis. A ``fabric_rst_n`` alone returns the register
+fields to their reset values, which reach ``ref_clk`` with the next
+transfer. The sensor is then disabled, so the alarm falls. A ``ref_rst_n``
+alone clears the alarm, the captured code and the received settings, and the
+alarm stays low until the programmed settings have arrived again and a new
+code has been captured. With hysteresis 0 the rule is the one of release 1.0,
+so every port then behaves as in release 1.0 for every input sequence.
+``TSENSE_STATUS[16]`` shows the alarm, as before.
+
+For example, with threshold 600 and hysteresis 20, the alarm rises at the
+first captured code of 600 or more and falls at the first code below 580.
 
 Clock gating
 ------------

@@ -1,0 +1,56 @@
+Release 1.1 ECO
+===============
+
+Release 1.0 stays buildable as it was signed off: ``rtl/`` and ``tb/`` are
+its sources and ``make`` rebuilds its database. Release 1.1 adds hysteresis
+to the over-temperature alarm (``doc/spec.rst``, Thermal sensor) as a
+functional ECO on release 1.0's routed database. The files here describe
+the change and ``eco/eco1.mk`` builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Purpose
+   * - ``rtl.patch``
+     - the RTL change: the ``TSENSE_THRESHOLD[25:16]`` hysteresis field in
+       ``csr``, the settings transfer widened from 17 to 27 bits, and the
+       alarm rule in ``tsense_ctrl``
+   * - ``tb.patch``
+     - the testbench change: the hysteresis cases, folded into the
+       ``test=config`` run, which already drives the sensor
+   * - ``design.json``
+     - the patched design for ``signoff/iosm_eco1.toml``: the sources of
+       ``build/eco1/src/``
+   * - ``cones.py``
+     - the logic to copy: compares release 1.0's synthesized netlist with the
+       patched one and writes the new registers, the changed endpoints' fan-in
+       cones and their leaf nets as a Tcl file for ``flow/eco1.tcl``
+   * - ``eco1.mk``
+     - the make targets, from the patched copy to the final database
+
+The steps, each restartable from the file that the one before it leaves in
+``build/flow/results/asap7/iosm/eco1/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``eco1-src``
+     - copies ``rtl/`` and ``tb/`` to ``build/eco1/src/`` and applies both
+       patches
+   * - ``eco1-synth``
+     - synthesizes the patched RTL with release 1.0's settings
+   * - ``eco1-cones``
+     - runs ``eco/cones.py`` on the two netlists (``cones.tcl``)
+   * - ``eco1-place``
+     - ``flow/eco1.tcl`` on a copy of release 1.0's ``5_route.odb``: the
+       cones and new scan flops go in, the dead gates come out, the new cells
+       are placed with every other cell locked, the new flops are stitched into
+       chain 7, and the touched paths are repaired (``5_1_eco1.odb``)
+   * - ``eco1-route``
+     - ``flow/eco1_route.tcl``: detailed routing of the nets that lost their
+       wires, every other net keeping those of release 1.0 (``5_route.odb``)
+   * - ``eco1-final``
+     - the flow's final stage and GDS (``6_final.*``)
