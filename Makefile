@@ -9,6 +9,7 @@ all: views
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # testbench, coverage and mutants on the RTL
 function:

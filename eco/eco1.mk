@@ -1,0 +1,72 @@
+# Release 1.1: the alarm hysteresis as an ECO on release 1.0's routed database
+
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_RTL = $(ECO1_SRC)/rtl/iosm_pkg.sv $(filter-out $(ECO1_SRC)/rtl/iosm_pkg.sv,$(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.sv))))
+ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: eco1-src
+
+# Patched copy of rtl/ and tb/. Files whose content is unchanged keep their
+# dates, so synthesis runs again only after a change to a patch.
+eco1-src:
+	rm -rf $(ECO1)/staging
+	mkdir -p $(ECO1)/staging $(ECO1_SRC)
+	cp -r rtl tb $(ECO1)/staging/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/staging < $$patch || exit 1; done
+	rsync -rc --delete $(ECO1)/staging/ $(ECO1_SRC)/
+
+ECO1_RESULTS = $(IOSM_WORK)/results/asap7/iosm/eco1
+ECO1_THREADS = 12
+ECO1_FLOW = $(IOSM_FLOW) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) VERILOG_FILES="$(ECO1_RTL)"
+
+# Endpoints whose logic the patch changes, beside the new registers. No
+# tool tells these apart from the rest, since synthesis maps the whole
+# netlist anew, and the equivalence check of signoff/iosm_eco1.toml proves
+# that the list is complete.
+ECO1_CHANGED = reg:sensor_interface.temp_alarm:D $(foreach bit,16 17 18 19 20 21 22 23 24 25,out:ahb_hrdata[$(bit)])
+
+# Hold margin of the ECO's repair, in ps
+export IOSM_ECO1_HOLD_MARGIN = 8
+
+.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-final
+
+eco1-synth: eco1-src
+	$(ECO1_FLOW) synth
+
+eco1-cones: eco1-synth
+	test -f $(IOSM_RESULTS)/6_final.v || $(MAKE) -f Makefile final
+	python3 eco/cones.py $(IOSM_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v \
+	  --database-netlist $(IOSM_RESULTS)/6_final.v --changed $(ECO1_CHANGED) --out $(ECO1_RESULTS)/cones.tcl
+
+# patch, placement, scan and repair, from release 1.0's routed database
+eco1-place: eco1-cones
+	cp $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_0_release.odb
+	cp $(IOSM_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_0_release.sdc
+	IOSM_ECO_PATCH=$(ECO1_RESULTS)/cones.tcl IOSM_ECO_SPEF=$(IOSM_RESULTS)/6_final.spef \
+	IOSM_ECO_CHAINS=$(IOSM_RESULTS)/scan_chains.json \
+	  $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1
+
+# Routing of the patch's nets. Where the router stops on a pin that it
+# cannot reach (DRT-1231), that pin's net loses its wires too and the route
+# starts again, up to five times. The pins are kept in eco1_pins.txt.
+eco1-route:
+	test -f $(ECO1_RESULTS)/5_1_eco1.odb || $(MAKE) -f Makefile eco1-place
+	rm -f $(ECO1_RESULTS)/eco1_pins.txt
+	touch $(ECO1_RESULTS)/eco1_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  IOSM_ECO1_PINS=$(ECO1_RESULTS)/eco1_pins.txt $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt && exit 0; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(IOSM_WORK)/logs/asap7/iosm/eco1/5_2_eco1_route_$$attempt.log | head -1); \
+	  test -n "$$pin" || exit 1; \
+	  echo "$$pin" >> $(ECO1_RESULTS)/eco1_pins.txt; \
+	done; exit 1
+
+eco1-report:
+	IOSM_REPORT_SPEF=$(ECO1_RESULTS)/5_route_eco1.spef $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_3_eco1_report
+
+eco1-final:
+	test -f $(ECO1_RESULTS)/5_route.odb || $(MAKE) -f Makefile eco1-route
+	$(ECO1_FLOW) do-finish do-gds
+	IOSM_ECO_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl

@@ -1,0 +1,20 @@
+# Timing of the ECO's routed database from its own extraction, in a session
+# of its own, since the extraction rewrites the wires
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(IOSM_REPORT_SPEF)
+unset_path_exceptions -setup -hold -from [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(IOSM_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(IOSM_REPORT_SPEF)
+}
+foreach corner {slow fast} {
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+  report_check_types -scenes $corner -max_slew -max_capacitance -violators
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,52 @@
+# Release 1.1 ECO, routing: only the nets of the patch, and of any pin that
+# the router could not reach before, lose their wires. Every other net
+# keeps the wires of release 1.0.
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/check_guides.tcl
+load_design 5_1_eco1.odb 5_1_eco1.sdc
+set block [ord::get_db_block]
+
+# A pin that stopped an earlier attempt with DRT-1231 sits on a net that
+# kept its wires. Such a net is routed afresh too.
+set extra {}
+if {[file exists $::env(IOSM_ECO1_PINS)]} {
+  set pins_file [open $::env(IOSM_ECO1_PINS)]
+  foreach pin [split [string trim [read $pins_file]] \n] {
+    if {$pin eq ""} {
+      continue
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco1_route: no instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set extra [$net getName] $pin
+  }
+  close $pins_file
+}
+dict for {name pin} $extra {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco1_route: $name routed afresh, for the pin $pin"
+}
+iosm_check_guides $block eco1_route
+
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+puts "eco1_route: $kept nets keep their wires"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    error "net [$net getName] has no wires after detailed routing"
+  }
+}
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
