@@ -14,9 +14,9 @@ CLOCKS = ["core_clk", "fabric_clk", "ref_clk"]
 CORNERS = ["SS", "FF"]
 TREE_CELLS = ("BUF", "HB", "INV")
 
-# Clock pins of every register and macro on a clock, with their cell and late
-# rising arrival. all_registers misses the write clock of a register file,
-# which the macros' is_clock pins add.
+# Clock pins of every register and macro on a clock, one line each with its
+# cell and late rising arrival. all_registers misses the write clock of a
+# register file, which the macros' is_clock pins add.
 SINKS_PROC = """
 proc clock_sinks {clock macros} {
   set found [dict create]
@@ -34,21 +34,21 @@ proc clock_sinks {clock macros} {
   set rows {}
   dict for {name pin} $found {
     set cell [get_cells -of_objects $pin]
-    lappend rows [get_property $cell ref_name] [get_property $pin arrival_max_rise]
+    lappend rows "$name [get_property $cell ref_name] [get_property $pin arrival_max_rise]"
   }
-  return $rows
+  return [join $rows \\n]
 }
 """
 
 
 def tree_cells(block, clock):
-    """Buffers and clock gates between the clock port and its sinks."""
+    """Buffers and clock gates between the clock port and its sinks, and the sink pins below a gate."""
     port = block.findBTerm(clock)
     if port is None or port.getNet() is None:
-        return 0, 0
-    buffers, gates, nets, seen = 0, 0, [port.getNet()], set()
+        return 0, 0, set()
+    buffers, gates, nets, seen, gated = 0, 0, [(port.getNet(), False)], set(), set()
     while nets:
-        net = nets.pop()
+        net, below_gate = nets.pop()
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
@@ -59,12 +59,17 @@ def tree_cells(block, clock):
             master = inst.getMaster().getName()
             if master.startswith("ICG") and term.getMTerm().getName() == "CLK":
                 gates += 1
+                outputs_gated = True
             elif master.startswith(TREE_CELLS):
                 buffers += 1
+                outputs_gated = below_gate
             else:
+                # odb escapes the brackets of flattened names, STA does not
+                if below_gate:
+                    gated.add(term.getName().replace("\\", ""))
                 continue
-            nets += [t.getNet() for t in inst.getITerms() if t.isOutputSignal()]
-    return buffers, gates
+            nets += [(t.getNet(), outputs_gated) for t in inst.getITerms() if t.isOutputSignal()]
+    return buffers, gates, gated
 
 
 def session(args):
@@ -77,14 +82,14 @@ def session(args):
             if tcl(f"llength [get_clocks -quiet {clock}]") != "1":
                 result[clock] = {"problem": "not defined"}
                 continue
-            buffers, gates = tree_cells(block, clock)
-            words = tcl(f"clock_sinks {clock} {{{' '.join(macro_names())}}}").split()
-            sinks = list(zip(words[0::2], words[1::2]))
+            buffers, gates, gated = tree_cells(block, clock)
+            rows = tcl(f"clock_sinks {clock} {{{' '.join(macro_names())}}}").splitlines()
+            sinks = [row.split() for row in rows]
             result[clock] = {
                 "propagated": tcl(f"get_property [get_clocks {clock}] is_propagated") == "1",
                 "buffers": buffers,
                 "gates": gates,
-                "sinks": [(cell, float(arrival)) for cell, arrival in sinks],
+                "sinks": [(cell, float(arrival), name, name in gated) for name, cell, arrival in sinks],
             }
         report(result)
     except CheckError as error:
@@ -95,8 +100,8 @@ def summary(clock, corner, data, macros):
     """One line of figures, and the reason the tree fails, if it does."""
     if "problem" in data:
         return f"{clock} {corner}: {data['problem']}", data["problem"]
-    arrivals = [a for _, a in data["sinks"] if abs(a) < 1e6]
-    on_macros = [a for cell, a in data["sinks"] if cell in macros and abs(a) < 1e6]
+    arrivals = [a for _, a, _, _ in data["sinks"] if abs(a) < 1e6]
+    on_macros = [a for cell, a, _, _ in data["sinks"] if cell in macros and abs(a) < 1e6]
     problem = None
     if not data["propagated"]:
         problem = "not propagated"
@@ -118,11 +123,36 @@ def summary(clock, corner, data, macros):
     return line, problem
 
 
+def breakdown(clock, corner, sinks, macros):
+    """Skew of the SRAM pins and of the flops below and clear of clock gates, with the pins that set it."""
+    flops = [sink for sink in sinks if sink[0] not in macros]
+    groups = [("SRAM pins", [sink for sink in sinks if sink[0] in macros]),
+              ("gated flops", [sink for sink in flops if sink[3]]),
+              ("ungated flops", [sink for sink in flops if not sink[3]]),
+              ("all flops", flops),
+              ("all sinks", sinks)]
+    width = max(len("earliest pin"), *(len(sink[2]) for sink in sinks))
+    lines = [f"{clock} {corner:<16} {'pins':>5} {'gated':>5} {'skew':>5}  "
+             f"{'latest pin':<{width}} {'ps':>4}  {'earliest pin':<{width}} {'ps':>4}"]
+    for label, group in groups:
+        if not group:
+            lines.append(f"{clock} {corner} {label}: none")
+            continue
+        late = max(group, key=lambda sink: sink[1])
+        early = min(group, key=lambda sink: sink[1])
+        lines.append(f"{clock} {corner} {label:<13} {len(group):>5} {sum(sink[3] for sink in group):>5} "
+                     f"{late[1] - early[1]:>5.0f}  {late[2]:<{width}} {late[1]:>4.0f}  "
+                     f"{early[2]:<{width}} {early[1]:>4.0f}")
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", nargs="?", default=f"{RESULTS}/6_final.odb")
     parser.add_argument("--spef", default=f"{RESULTS}/6_final.spef",
                         help="parasitics, or 'placement' for estimates before routing")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="split the core_clk skew between SRAM pins and flops below and clear of clock gates")
     parser.add_argument("--corner", help=argparse.SUPPRESS)
     args = parser.parse_args()
     if args.corner:
@@ -145,8 +175,12 @@ def main():
             if problem:
                 problems.append(f"{clock} {corner} {problem}")
                 continue
-            arrivals = [a for _, a in results[corner][clock]["sinks"]]
+            arrivals = [a for _, a, _, _ in results[corner][clock]["sinks"]]
             skews.append(f"{clock} {corner} {max(arrivals) - min(arrivals):.0f}")
+    if args.breakdown:
+        for corner in CORNERS:
+            if "sinks" in results[corner]["core_clk"]:
+                print(breakdown("core_clk", corner, results[corner]["core_clk"]["sinks"], macro_names()))
     estimate = " (placement estimate)" if args.spef == "placement" else ""
     if problems:
         print(f"clock_report: FAIL{estimate}, {'; '.join(problems)}")
