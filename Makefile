@@ -3,9 +3,9 @@
 SIGNOFF = signoff run signoff/iosm.toml
 PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 
-.PHONY: all ci function early cases clock-gating xprop model views readback signoff
+.PHONY: all ci function early cases clock-gating xprop model views readback signoff eco1-views eco1-readback eco1-xprop
 
-all: views
+all: views eco1-views
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -94,8 +94,26 @@ $(FINAL).odb:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: views
+signoff: views eco1-views
 	status=0; \
 	$(SIGNOFF) -j 12 --out build/signoff/iosm $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks || status=1; \
+	signoff run signoff/iosm_eco1.toml -j 12 --out build/signoff/iosm_eco1 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -f Makefile own-checks CHECKS_FINAL=$(ECO1_RESULTS) CHECKS_DIR=build/checks_eco1 || status=1; \
+	$(MAKE) --no-print-directory -f Makefile eco1-xprop || status=1; \
 	exit $$status
+
+# Release 1.1: views and read-back of the ECO's database, and the four-state
+# run of the patched RTL
+ECO1_VIEWS = build/views_eco1
+
+eco1-views:
+	test -f $(ECO1_RESULTS)/6_final.odb || $(MAKE) -f Makefile eco1-final
+	$(MAKE) --no-print-directory -f Makefile views FINAL_DIR=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS)
+
+eco1-readback:
+	test -f $(ECO1_VIEWS)/iosm.lef || $(MAKE) -f Makefile eco1-views
+	$(MAKE) --no-print-directory -f Makefile readback VIEWS=$(ECO1_VIEWS) READBACK=build/readback_eco1
+
+eco1-xprop: eco1-src
+	tests/xprop/run.sh build/xprop_eco1 $(ECO1_SRC)/rtl

@@ -8,7 +8,8 @@ specification, and the test or run that covers it. Rows R1 to R10 come from
 the first review, rows C1 to C6 from a second one, and row M1 from the Murphi
 message model. Rows L1 to L6 come from reading the signed-off third-pass
 layout and its records; their fixes are in the flow, the sensor view or the
-testbench rather than the specification's architecture.
+testbench rather than the specification's architecture. Row E1 covers the
+alarm hysteresis of release 1.1, made as an ECO (``eco/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +217,21 @@ testbench rather than the specification's architecture.
        ``runs/21_release_run.rst``, ``runs/22_release_run.rst``,
        ``runs/23_release_run.rst``),
        :doc:`integration`
+   * - E1
+     - With a code that hovers at the threshold, ``temp_alarm`` rises and
+       falls with each conversion. Cases to settle: a hysteresis at or above
+       the threshold, where threshold minus hysteresis taken in 10 bits would
+       wrap to a high level and drop the alarm; a threshold or hysteresis
+       change while the alarm is up; a sensor disable while up; a
+       ``ref_rst_n`` or ``fabric_rst_n`` alone while up; and hysteresis 0,
+       which must leave every port as in release 1.0.
+     - medium
+     - ``TSENSE_THRESHOLD[25:16]`` holds the hysteresis, sent with the other
+       settings. Once up, the alarm falls only below threshold minus
+       hysteresis, compared in 11 bits so that it never falls while the
+       hysteresis is at least the threshold. Disable and ``ref_rst_n`` clear
+       it, and ``fabric_rst_n`` does through the disabled sensor. With
+       hysteresis 0 the rule reduces to release 1.0's.
+     - ``test=config`` of the patched testbench (``eco/tb.patch``), which
+       fails on release 1.0's RTL; ``signoff/iosm_eco1.toml`` (bench,
+       mutants, equivalence of the ECO netlist with the patched synthesis)

@@ -5,7 +5,7 @@ ECO1_SRC = $(ECO1)/src
 ECO1_RTL = $(ECO1_SRC)/rtl/iosm_pkg.sv $(filter-out $(ECO1_SRC)/rtl/iosm_pkg.sv,$(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.sv))))
 ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-function eco1-clock-gating
 
 # Patched copy of rtl/ and tb/. Files whose content is unchanged keep their
 # dates, so synthesis runs again only after a change to a patch.
@@ -15,6 +15,14 @@ eco1-src:
 	cp -r rtl tb $(ECO1)/staging/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1)/staging < $$patch || exit 1; done
 	rsync -rc --delete $(ECO1)/staging/ $(ECO1_SRC)/
+
+# the gating rules on the patched RTL, with the patched testbench
+eco1-clock-gating: eco1-src
+	tb/clock_gating.sh build/clock_gating_eco1 $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+
+# testbench, coverage and mutants on the patched RTL
+eco1-function: eco1-src
+	signoff run signoff/iosm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco1_function
 
 ECO1_RESULTS = $(IOSM_WORK)/results/asap7/iosm/eco1
 ECO1_THREADS = 12

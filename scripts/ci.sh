@@ -24,6 +24,9 @@ step flow make --no-print-directory -f flow/flow.mk ci-flow
 step early make --no-print-directory early
 step clock-gating make --no-print-directory clock-gating
 step xprop make --no-print-directory xprop
+step eco1-function make --no-print-directory eco1-function
+step eco1-clock-gating make --no-print-directory eco1-clock-gating
+step eco1-xprop make --no-print-directory eco1-xprop
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

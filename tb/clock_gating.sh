@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Clock-gating check of the RTL: every bench run with tb/clock_gating_watch.sv bound in.
-# Usage: tb/clock_gating.sh [build-dir] [rtl-dir]
+# Usage: tb/clock_gating.sh [build-dir] [rtl-dir] [bench-dir]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${1:-build/clock_gating}
 rtl_dir=${2:-rtl}
+bench_dir=${3:-tb}
 mkdir -p "$build"
 
 # design files and bench runs as design.json lists them
@@ -18,7 +19,7 @@ period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks']
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "${THREADS:-4}" \
     --Mdir "$build/obj" --top-module clock_gating_top -o clock_gating \
-    macros/*.v "${rtl[@]}" tb/ahb_master.sv tb/iosm_tb.sv tb/clock_gating_watch.sv \
+    macros/*.v "${rtl[@]}" "$bench_dir/ahb_master.sv" "$bench_dir/iosm_tb.sv" tb/clock_gating_watch.sv \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "clock_gating: FAIL, Verilator does not build the bench"
