@@ -37,7 +37,7 @@ ECO1_CHANGED = reg:sensor_interface.temp_alarm:D $(foreach bit,16 17 18 19 20 21
 # Hold margin of the ECO's repair, in ps
 export IOSM_ECO1_HOLD_MARGIN = 8
 
-.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-final
+.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-report eco1-final eco1-picture
 
 eco1-synth: eco1-src
 	$(ECO1_FLOW) synth
@@ -64,12 +64,15 @@ eco1-route:
 	touch $(ECO1_RESULTS)/eco1_pins.txt
 	for attempt in 1 2 3 4 5; do \
 	  IOSM_ECO1_PINS=$(ECO1_RESULTS)/eco1_pins.txt $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl \
-	    RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt && exit 0; \
+	    RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	    $(IOSM_WORK)/logs/asap7/iosm/eco1/5_2_eco1_route_$$attempt.log | head -1); \
-	  test -n "$$pin" || exit 1; \
+	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
 	  echo "$$pin" >> $(ECO1_RESULTS)/eco1_pins.txt; \
-	done; exit 1
+	done
+	openroad -python -no_splash -exit eco/rerouted.py $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.odb \
+	  $(ECO1_RESULTS) > $(ECO1_RESULTS)/eco1_rerouted.txt
+	head -2 $(ECO1_RESULTS)/eco1_rerouted.txt
 
 eco1-report:
 	IOSM_REPORT_SPEF=$(ECO1_RESULTS)/5_route_eco1.spef $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_3_eco1_report
@@ -78,3 +81,10 @@ eco1-final:
 	test -f $(ECO1_RESULTS)/5_route.odb || $(MAKE) -f Makefile eco1-route
 	$(ECO1_FLOW) do-finish do-gds
 	IOSM_ECO_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl
+
+# picture of the ECO's routed database, new and resized cells in red
+eco1-picture:
+	echo 'read_db $(ECO1_RESULTS)/6_final.odb; write_def $(ECO1_RESULTS)/6_final_picture.def' > $(ECO1_RESULTS)/write_def.tcl
+	openroad -no_splash -exit $(ECO1_RESULTS)/write_def.tcl
+	klayout -zz -r flow/picture.py -rd layout=$(ECO1_RESULTS)/6_final_picture.def -rd lefs="$(IOSM_LEFS)" \
+	  -rd png=runs/routed_eco1.png -rd wires=1 -rd marked=$(ECO1_RESULTS)/eco1_cells.txt

@@ -56,13 +56,33 @@ foreach inst [$block getInsts] {
 }
 
 # leaf nets of the cones
+# An input that release 1.0 left unread has no port buffer yet, and gets
+# one beside its pin, as the flow gives every other input.
+set port_buffers {}
 proc port_net {block name} {
-  set net [[$block findBTerm $name] getNet]
+  upvar port_buffers port_buffers
+  set port [$block findBTerm $name]
+  set net [$port getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     return [[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  if {[llength $loads]} {
+    error "eco1: input $name has loads but no port buffer"
+  }
+  set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco1_input_$label]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block eco1_input_${label}_net]
+  [$buffer findITerm Y] connect $buffered
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+  return $buffered
 }
 
 set nets {}
@@ -119,7 +139,7 @@ foreach flop $eco_flops {
   lappend added $inst
   lappend new_flops $inst
 }
-puts "eco1: [llength $eco_cells] gates and [llength $eco_flops] registers added"
+puts "eco1: [llength $eco_cells] gates, [llength $eco_flops] registers and [llength $port_buffers] port buffers added"
 
 # changed endpoints, and the old logic behind them
 set dead {}
@@ -245,6 +265,7 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+lappend added {*}$port_buffers
 
 proc legalize {block before} {
   set locked {}
@@ -456,6 +477,22 @@ global_route -end_incremental
 global_connect
 source flow/check_guides.tcl
 iosm_check_guides $block eco1
+
+# new and resized cells, for the record and the picture
+set out [open $::env(RESULTS_DIR)/eco1_cells.txt w]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"
+      || ([dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $out [format "%s %s %.3f %.3f %.3f %.3f" [string map {\\ {}} $name] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+}
+close $out
 
 set out [open $::env(RESULTS_DIR)/eco1_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]

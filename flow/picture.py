@@ -1,6 +1,6 @@
 """Picture of a placed or routed iosm layout, drawn by KLayout from its DEF and LEFs.
 
-klayout -zz -r flow/picture.py -rd layout=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd wires=1]
+klayout -zz -r flow/picture.py -rd layout=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd wires=1] [-rd marked=CELLS.txt]
 
 LEF paths must be absolute, because KLayout reads them from the DEF's folder.
 """
@@ -32,6 +32,16 @@ for inst in top.each_inst():
     target = srams if name in MACROS else sensor if name == SENSOR else cells
     top.shapes(target).insert(inst.bbox())
 top.shapes(outline).insert(top.bbox())
+
+# Marked cells, one "name master x0 y0 x1 y1" line each in um, drawn 1 um
+# larger so that a single gate shows at this scale.
+highlight = database.layer(1004, 0, "marked")
+if globals().get("marked"):
+    for line in open(marked):
+        fields = line.split()
+        if len(fields) == 6:
+            x0, y0, x1, y1 = map(float, fields[2:])
+            top.shapes(highlight).insert(pya.DBox(x0 - 1, y0 - 1, x1 + 1, y1 + 1))
 top.prune_subcells()
 
 drawing = layout + ".oas"
@@ -50,6 +60,7 @@ styles = {
     (32, 0): (0xe08000, 0xe08000, 5),
     (20, 4): (0xc01818, 0xc01818, 9),
     (1003, 0): (0x000000, 0xffffff, 1),
+    (1004, 0): (0xd00000, 0xff2020, 0),
 }
 # Signal layers of a routed layout, as the LEF/DEF reader numbers them. The
 # cells are left out there, since with fill they cover the whole core.
