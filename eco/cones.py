@@ -15,7 +15,6 @@ FLOP = re.compile(r"^DFF[HL]QNx[123]_ASAP7_75t_S?L$")
 GATE = re.compile(r"^ICGx[12]_ASAP7_75t_L$")
 MACRO = re.compile(r"^(fake|thermal_sensor)")
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN"}
-ENDPOINT_PINS = {"D", "ENA"}
 
 
 class Netlist:
@@ -51,7 +50,9 @@ class Netlist:
                     pins[pin] = clean(net)
             name = clean(name)
             self.cells[name] = (master, pins)
+        for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
+                net = self.resolve(net)
                 if pin in OUTPUT_PINS or (MACRO.match(master) and not self.is_macro_input(master, pin)):
                     self.driver[net] = (name, pin)
                 else:
@@ -245,7 +246,7 @@ def main():
             sys.exit(f"cones: no register of release 1.0 shares the clock of {cell}")
         name = register_name(cell)
         siblings.sort(key=lambda other: (-len(os.path.commonprefix([name, other])), other))
-        clocks[cell] = siblings[0]
+        clocks[cell] = siblings
 
     names = {}
     for index, net in enumerate(dict.fromkeys(nets)):
@@ -266,7 +267,8 @@ def main():
         out.write("}\nset eco_flops {\n")
         for cell in new_flops:
             master, pins = new.cells[cell]
-            out.write(f"  {{{tcl(cell)} {master} {tcl(clocks[cell])} {tcl(names[new.resolve(pins['D'])])} {tcl(names[new.resolve(pins['QN'])])}}}\n")
+            siblings = " ".join(tcl(sibling) for sibling in clocks[cell])
+            out.write(f"  {{{tcl(cell)} {master} {{{siblings}}} {tcl(names[new.resolve(pins['D'])])} {tcl(names[new.resolve(pins['QN'])])}}}\n")
         out.write("}\nset eco_changed {\n")
         for key in args.changed:
             out.write(f"  {{{tcl(key)} {tcl(names[new.resolve(new_ends[key][2])])}}}\n")

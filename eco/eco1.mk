@@ -34,10 +34,12 @@ ECO1_FLOW = $(IOSM_FLOW) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) VERILOG_FIL
 # that the list is complete.
 ECO1_CHANGED = reg:sensor_interface.temp_alarm:D $(foreach bit,16 17 18 19 20 21 22 23 24 25,out:ahb_hrdata[$(bit)])
 
-# Hold margin of the ECO's repair, in ps
-export IOSM_ECO1_HOLD_MARGIN = 8
+# Hold margin of the ECO's endpoint buffers, in ps. The ECO's goal is
+# +4.7 ps, and 6 ps left 1.3 ps for endpoints that it does not buffer, whose
+# nets the router may move.
+export IOSM_ECO1_HOLD_MARGIN = 6
 
-.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-report eco1-final eco1-picture
+.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-hold eco1-hold-route eco1-report eco1-final eco1-picture
 
 eco1-synth: eco1-src
 	$(ECO1_FLOW) synth
@@ -55,30 +57,50 @@ eco1-place: eco1-cones
 	IOSM_ECO_CHAINS=$(IOSM_RESULTS)/scan_chains.json \
 	  $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1
 
-# Routing of the patch's nets. Where the router stops on a pin that it
-# cannot reach (DRT-1231), that pin's net loses its wires too and the route
-# starts again, up to five times. The pins are kept in eco1_pins.txt.
+# Routing of a stage's nets ($(1) into $(2)). Where the router stops on a
+# pin that it cannot reach (DRT-1231), that pin's net loses its wires too
+# and the route starts again, up to five times. The pins are kept in
+# $(2)_pins.txt.
+define eco1_route
+	rm -f $(ECO1_RESULTS)/$(2)_pins.txt
+	touch $(ECO1_RESULTS)/$(2)_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(ECO1_RESULTS)/$(2)_pins.txt \
+	    $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(IOSM_WORK)/logs/asap7/iosm/eco1/$(2)_route_$$attempt.log | head -1); \
+	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
+	  echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; \
+	done
+endef
+
 eco1-route:
 	test -f $(ECO1_RESULTS)/5_1_eco1.odb || $(MAKE) -f Makefile eco1-place
-	rm -f $(ECO1_RESULTS)/eco1_pins.txt
-	touch $(ECO1_RESULTS)/eco1_pins.txt
-	for attempt in 1 2 3 4 5; do \
-	  IOSM_ECO1_PINS=$(ECO1_RESULTS)/eco1_pins.txt $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl \
-	    RUN_LOG_NAME_STEM=5_2_eco1_route_$$attempt && break; \
-	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(IOSM_WORK)/logs/asap7/iosm/eco1/5_2_eco1_route_$$attempt.log | head -1); \
-	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
-	  echo "$$pin" >> $(ECO1_RESULTS)/eco1_pins.txt; \
-	done
+	$(call eco1_route,5_1_eco1,5_2_eco1)
+
+# last hold stage on the routed patch, its extraction in a session of its own
+eco1-hold:
+	test -f $(ECO1_RESULTS)/5_2_eco1.odb || $(MAKE) -f Makefile eco1-route
+	IOSM_REPORT_STAGE=5_2_eco1 $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_2_eco1_report
+	$(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_hold.tcl RUN_LOG_NAME_STEM=5_3_eco1_hold
+	if [ "$$(cat $(ECO1_RESULTS)/eco1_last_nets.txt)" = 0 ]; then \
+	  cp $(ECO1_RESULTS)/5_2_eco1.odb $(ECO1_RESULTS)/5_route.odb; \
+	  cp $(ECO1_RESULTS)/5_2_eco1.sdc $(ECO1_RESULTS)/5_route.sdc; \
+	else \
+	  $(MAKE) --no-print-directory -f Makefile eco1-hold-route; \
+	fi
 	openroad -python -no_splash -exit eco/rerouted.py $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.odb \
 	  $(ECO1_RESULTS) > $(ECO1_RESULTS)/eco1_rerouted.txt
-	head -2 $(ECO1_RESULTS)/eco1_rerouted.txt
+	head -3 $(ECO1_RESULTS)/eco1_rerouted.txt
+
+eco1-hold-route:
+	$(call eco1_route,5_3_eco1_hold,5_route)
 
 eco1-report:
-	IOSM_REPORT_SPEF=$(ECO1_RESULTS)/5_route_eco1.spef $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_3_eco1_report
+	IOSM_REPORT_STAGE=5_route $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_4_eco1_report
 
 eco1-final:
-	test -f $(ECO1_RESULTS)/5_route.odb || $(MAKE) -f Makefile eco1-route
+	test -f $(ECO1_RESULTS)/5_route.odb || $(MAKE) -f Makefile eco1-hold
 	$(ECO1_FLOW) do-finish do-gds
 	IOSM_ECO_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl
 

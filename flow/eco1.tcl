@@ -10,20 +10,7 @@ if {[odb::dbBoolProperty_find $block iosm_eco1] ne "NULL"} {
   error "the start database already holds the release 1.1 ECO"
 }
 source $::env(IOSM_ECO_PATCH)
-
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc report_eco1 {stage} {
-  puts "eco1: $stage"
-  foreach corner {slow fast} {
-    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
-    report_check_types -scenes $corner -max_slew -max_capacitance -violators
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-}
+source flow/eco1_procs.tcl
 
 # release 1.0 timing from its own extraction
 unset_path_exceptions -setup -hold -from [all_clocks]
@@ -126,11 +113,13 @@ foreach cell $eco_cells {
 # they are stitched. Clock and scan enable come from a release 1.0 register
 # of the same clock net in the patched netlist.
 set new_flops {}
+set flop_siblings {}
 foreach flop $eco_flops {
-  lassign $flop name master sibling d qn
+  lassign $flop name master siblings d qn
   regexp {^DFF([HL])QNx([123])_ASAP7_75t_(S?L)$} $master -> edge size flavour
   set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavour] [escaped $name]]
-  set model [dict get $registers $sibling]
+  dict set flop_siblings [$inst getName] $siblings
+  set model [dict get $registers [lindex $siblings 0]]
   [$inst findITerm D] connect [dict get $nets $d]
   [$inst findITerm QN] connect [dict get $nets $qn]
   [$inst findITerm SI] connect [dict get $nets $qn]
@@ -244,6 +233,7 @@ proc middle {inst placed} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+lappend added {*}$port_buffers
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
@@ -265,23 +255,33 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-lappend added {*}$port_buffers
 
-proc legalize {block before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+set patch_cells [lmap inst $added {$inst getName}]
+place_on_sites $block $patch_cells patch
+
+legalize $block $before
+
+# Each new flop takes the clock leaf of the nearest release 1.0 register on
+# its clock net in the patched netlist. All 20 ref_clk flops on one leaf
+# had stretched its wire, and hold into that leaf's flops fell from 12.9 to
+# 1.0 ps at FF.
+foreach inst $new_flops {
+  lassign [$inst getLocation] x y
+  set nearest {}
+  set nearest_distance 0
+  foreach sibling [dict get $flop_siblings [$inst getName]] {
+    set other [dict get $registers $sibling]
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect [[$nearest findITerm CLK] getNet]
 }
-legalize $block $before
 
 # scan stitching
 # The new registers go into chain 7, which holds every fabric_clk and
@@ -429,75 +429,26 @@ global_route -start_incremental
 report_eco1 "patched, new nets estimated"
 
 # Repair of the touched paths. Only same-footprint sizing is allowed, so
-# that no release 1.0 cell has to move. The hold margin reaches past the
-# new logic to every endpoint under it.
+# that no release 1.0 cell has to move.
 repair_timing -setup -setup_margin 5 -match_cell_footprint -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $::env(IOSM_ECO1_HOLD_MARGIN) -match_cell_footprint -verbose
+
+set hold_buffers [buffer_hold_ends eco1 $::env(IOSM_ECO1_HOLD_MARGIN)]
+puts "eco1: $hold_buffers hold buffers"
 report_eco1 "after repair, new nets estimated"
 
+set repair_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && [lsearch -exact $patch_cells $name] < 0
+      && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend repair_cells $name
+  }
+}
+if {[llength $repair_cells]} {
+  place_on_sites $block $repair_cells repair
+}
 legalize $block $before
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend moved $name
-  }
-}
-if {[llength $moved]} {
-  error "eco1: [llength $moved] release 1.0 cells moved, first [lrange $moved 0 4]"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# nets to route: those on new or resized cells, and those that lost a pin
-set touched $shortened
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-global_connect
-source flow/check_guides.tcl
-iosm_check_guides $block eco1
-
-# new and resized cells, for the record and the picture
-set out [open $::env(RESULTS_DIR)/eco1_cells.txt w]
-set micron [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"
-      || ([dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
-    continue
-  }
-  set box [$inst getBBox]
-  puts $out [format "%s %s %.3f %.3f %.3f %.3f" [string map {\\ {}} $name] [[$inst getMaster] getName] \
-    [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
-    [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
-}
-close $out
-
-set out [open $::env(RESULTS_DIR)/eco1_nets.txt w]
-puts $out [join [lsort [dict keys $touched]] \n]
-close $out
-puts "eco1: [dict size $touched] nets to route"
+finish_edits $block $before $shortened eco1 w
 
 odb::dbBoolProperty_create $block iosm_eco1 1
 write_db $::env(RESULTS_DIR)/5_1_eco1.odb

@@ -1,15 +1,16 @@
-# Timing of the ECO's routed database from its own extraction, in a session
-# of its own, since the extraction rewrites the wires
+# Timing of a routed stage of the ECO (IOSM_REPORT_STAGE) from its own
+# extraction, in a session of its own, since the extraction rewrites the
+# wires. The SPEF goes beside the database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(IOSM_REPORT_STAGE).odb $::env(IOSM_REPORT_STAGE).sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(IOSM_REPORT_SPEF)
+write_spef $::env(RESULTS_DIR)/$::env(IOSM_REPORT_STAGE).spef
 unset_path_exceptions -setup -hold -from [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(IOSM_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(IOSM_REPORT_SPEF)
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(IOSM_REPORT_STAGE).spef
 }
 foreach corner {slow fast} {
   report_check_types -scenes $corner -max_delay -min_delay -format slack_only

@@ -1,9 +1,10 @@
-# Release 1.1 ECO, routing: only the nets of the patch, and of any pin that
-# the router could not reach before, lose their wires. Every other net
-# keeps the wires of release 1.0.
+# Release 1.1 ECO, routing of IOSM_ECO1_ROUTE_IN into IOSM_ECO1_ROUTE_OUT
+# (stems in the results folder): only the nets that the stage before left
+# without wires, and those of any pin that the router could not reach
+# before, are routed. Every other net keeps its wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/check_guides.tcl
-load_design 5_1_eco1.odb 5_1_eco1.sdc
+load_design $::env(IOSM_ECO1_ROUTE_IN).odb $::env(IOSM_ECO1_ROUTE_IN).sdc
 set block [ord::get_db_block]
 
 # A pin that stopped an earlier attempt with DRT-1231 sits on a net that
@@ -41,12 +42,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1_route: $kept nets keep their wires"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(IOSM_ECO1_ROUTE_OUT)_drc.rpt -verbose 1
+
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
     error "net [$net getName] has no wires after detailed routing"
   }
 }
 global_connect
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/$::env(IOSM_ECO1_ROUTE_OUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(IOSM_ECO1_ROUTE_OUT).sdc
