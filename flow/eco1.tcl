@@ -261,27 +261,40 @@ place_on_sites $block $patch_cells patch
 
 legalize $block $before
 
-# Each new flop takes the clock leaf of the nearest release 1.0 register on
-# its clock net in the patched netlist. All 20 ref_clk flops on one leaf
-# had stretched its wire, and hold into that leaf's flops fell from 12.9 to
-# 1.0 ps at FF.
+# Each new flop takes the clock leaf, among those of the release 1.0
+# registers on its clock net in the patched netlist, whose driver is nearest
+# to it, with at most two new flops a leaf. All 20 ref_clk flops on one
+# leaf had stretched its wire, and hold into that leaf's flops fell from
+# 12.9 to 1.0 ps at FF. The leaf of the nearest register instead left 17
+# clock pins over the 60 ps slew limit at TT.
+set leaf_load {}
 foreach inst $new_flops {
   lassign [$inst getLocation] x y
   set nearest {}
   set nearest_distance 0
   foreach sibling [dict get $flop_siblings [$inst getName]] {
-    set other [dict get $registers $sibling]
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    set leaf [[[dict get $registers $sibling] findITerm CLK] getNet]
+    set name [$leaf getName]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ([dict exists $leaf_load $name] && [dict get $leaf_load $name] >= 2)} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $other
+      set nearest $leaf
       set nearest_distance $distance
     }
   }
+  if {$nearest eq ""} {
+    error "eco1: no clock leaf left for [$inst getName]"
+  }
+  dict incr leaf_load [$nearest getName]
   set clock [$inst findITerm CLK]
   $clock disconnect
-  $clock connect [[$nearest findITerm CLK] getNet]
+  $clock connect $nearest
 }
+puts "eco1: new flops on [dict size $leaf_load] clock leaves"
 
 # scan stitching
 # The new registers go into chain 7, which holds every fabric_clk and
