@@ -263,11 +263,12 @@ legalize $block $before
 
 # Each new flop takes the clock leaf, among those of the release 1.0
 # registers on its clock net in the patched netlist, whose driver is nearest
-# to it, with at most two new flops a leaf. All 20 ref_clk flops on one
-# leaf had stretched its wire, and hold into that leaf's flops fell from
-# 12.9 to 1.0 ps at FF. The leaf of the nearest register instead left 17
-# clock pins over the 60 ps slew limit at TT.
+# to it, each new flop already on a leaf counting as 5 um more. All 20
+# ref_clk flops on one leaf had stretched its wire, and hold into that
+# leaf's flops fell from 12.9 to 1.0 ps at FF. The leaf of the nearest
+# register instead left 17 clock pins over the 60 ps slew limit at TT.
 set leaf_load {}
+set load_penalty [expr {5 * [$block getDbUnitsPerMicron]}]
 foreach inst $new_flops {
   lassign [$inst getLocation] x y
   set nearest {}
@@ -276,11 +277,12 @@ foreach inst $new_flops {
     set leaf [[[dict get $registers $sibling] findITerm CLK] getNet]
     set name [$leaf getName]
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ([dict exists $leaf_load $name] && [dict get $leaf_load $name] >= 2)} {
+    if {$driver eq "NULL"} {
       continue
     }
+    set load [expr {[dict exists $leaf_load $name] ? [dict get $leaf_load $name] : 0}]
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y) + $load * $load_penalty}]
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
