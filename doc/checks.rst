@@ -64,6 +64,15 @@ placement estimates and marks every result as an estimate.
      - no negative slack, with checks of 0.4 ns and 0.15 ns at the inputs
      - the placed database and an earlier clock-tree database, where enable
        and trim missed hold by up to 103 ps at FF
+   * - ``eco/lef_pins.py`` (release 1.1)
+     - the pin sections of release 1.1's LEF abstract against release 1.0's
+     - every pin equal in direction, use, layer and shapes
+     - a copy of release 1.0's abstract with ``ahb_haddr[0]`` moved by 1 um
+
+For release 1.1, ``make signoff`` runs the six scripts again on the ECO's
+database (``CHECKS_FINAL`` set to ``build/flow/results/asap7/iosm/eco1``,
+results in ``build/checks_eco1/``), then the four-state run on the patched
+RTL and ``eco/lef_pins.py`` on the two abstracts.
 
 Scan shift
 ----------

@@ -263,9 +263,31 @@ layout comes from the analog team and fills the empty ``thermal_sensor`` cell
 of the GDS.
 
 ``temp_alarm`` leaves the block on the north edge from a flop on
-``ref_clk``. It is 1 while the sensor is enabled and the last captured code
-is at least the threshold set in ``TSENSE_THRESHOLD``. It is asynchronous to
-every other clock of the DPU, so the top must synchronize it before use.
+``ref_clk``. In release 1.0 it is 1 while the sensor is enabled and the last
+captured code is at least the threshold set in ``TSENSE_THRESHOLD``. Release
+1.1 adds hysteresis (below). It is asynchronous to every other clock of the
+DPU, so the top must synchronize it before use.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed database (``eco/README.rst``).
+``make`` writes its views into ``build/views_eco1/``, with the same files and
+names as release 1.0's, and ``make eco1-readback`` reads them back at the
+two-instance top. For the DPU top:
+
+- The abstract's pins are release 1.0's: every one of the 1,557 pin
+  sections of ``iosm.lef`` is equal (``eco/lef_pins.py``), and the outline,
+  the power pins and the obstructions are unchanged, so the floorplan of
+  the top needs no change.
+- ``TSENSE_THRESHOLD[25:16]`` holds the alarm hysteresis, reset 0. Once up,
+  ``temp_alarm`` falls only when the last code is below threshold minus
+  hysteresis. Software that writes 0 there, as every release 1.0 driver
+  does, sees release 1.0's behaviour at every port.
+- ``ahb_hwdata[25:16]`` are now read, through a port buffer each.
+- The timing models, netlist and SPEF are new, since the patch added cells
+  and hold buffers. Hold inside the block must be checked flat again with
+  the release 1.1 views (see Hold at the ports).
 
 Timing model
 ------------

@@ -26,6 +26,14 @@ the change and ``eco/eco1.mk`` builds it.
      - the logic to copy: compares release 1.0's synthesized netlist with the
        patched one and writes the new registers, the changed endpoints' fan-in
        cones and their leaf nets as a Tcl file for ``flow/eco1.tcl``
+   * - ``sites.py``
+     - the sites for the new cells: free sites near each target with the
+       fewest kept M2 and M3 wires and V1 and V2 vias over them
+   * - ``rerouted.py``
+     - the release 1.0 nets whose wires the ECO changed, the patch's and
+       those that the router moved, by name (``eco1_rerouted.txt``)
+   * - ``lef_pins.py``
+     - the pins of release 1.1's abstract against release 1.0's
    * - ``eco1.mk``
      - the make targets, from the patched copy to the final database
 
@@ -47,10 +55,18 @@ The steps, each restartable from the file that the one before it leaves in
    * - ``eco1-place``
      - ``flow/eco1.tcl`` on a copy of release 1.0's ``5_route.odb``: the
        cones and new scan flops go in, the dead gates come out, the new cells
-       are placed with every other cell locked, the new flops are stitched into
-       chain 7, and the touched paths are repaired (``5_1_eco1.odb``)
+       are placed on sites clear of kept wires with every other cell locked,
+       the new flops join the nearest clock leaves and are stitched into
+       chain 7, and hold is mended by endpoint buffers (``5_1_eco1.odb``)
    * - ``eco1-route``
      - ``flow/eco1_route.tcl``: detailed routing of the nets that lost their
-       wires, every other net keeping those of release 1.0 (``5_route.odb``)
+       wires, every other net keeping those of release 1.0
+       (``5_2_eco1.odb``); a net whose pin stops the router (DRT-1231) loses
+       its wires too and the route starts again
+   * - ``eco1-hold``
+     - the extraction of the routed patch in a session of its own, then
+       ``flow/eco1_hold.tcl``: one buffer in front of each endpoint still
+       under the hold margin, and a route of only their nets
+       (``5_route.odb``), and the list of rerouted nets
    * - ``eco1-final``
      - the flow's final stage and GDS (``6_final.*``)

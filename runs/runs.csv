@@ -30,3 +30,8 @@ release 4763bff,last hold stage,,,,0,,,"4763bff clean-clone make signoff, stoppe
 last hold margin 10 ps,last hold stage,27.5,0,-0.9,0,0,7130,"aa37c24 last hold stage (10 ps, 404 hold buffers) on the routed ECO database of the 4763bff run, then final and make signoff: SIGNOFF FAIL on one FF hold endpoint (runs/22_release_run.rst)"
 release 9fda2db,sign-off,33.0,0,1.4,0,0,7101,"9fda2db clean-clone make signoff SIGNOFF_ARGS=--record in one piece, 14,099 s at 8 threads: SIGNOFF PASS, own checks 0 of 6 failed; 5_route.odb and 6_final.odb byte for byte those of release 1.0 (runs/23_release_run.rst)"
 last hold stage keeping wires,last hold stage,,,,,,,"beabea4 stage (10 ps, 111 hold buffers) on a copy of the routed database of the 4763bff run: stopped in the router's third pass on DRT-1231 after 2,288 s (runs/23_release_run.rst)"
+ECO 1.1 attempt 1,ECO routed,29.7,0,2.4,,0,,"c62d455 release 1.1 ECO on a copy of release 1.0's routed database: resizer hold repair at 8 ps, 431 cells added, route 34 min 38 s; signoff FAIL on port_buffers, frozen (no exceptions listed yet) and goals (nets_rerouted 1,312) (runs/24_eco1.rst)"
+ECO 1.1 attempt 2,ECO routed,29.8,0,3.5,,,,"c95f387 with endpoint hold buffers at 6 ps and cell padding: 373 cells added, route 33 min 28 s; signoff --only frozen,slack,electrical,goals: goals fail (hold, nets_rerouted 1,137) (runs/24_eco1.rst)"
+ECO 1.1 attempt 4,ECO routed,28.3,0,1.0,,,,"cells on sites clear of kept wires, rules off in the route: 327 cells added, route 12 min 58 s; signoff --only: 23 slew pins over, hold and nets_rerouted 862 (runs/24_eco1.rst)"
+ECO 1.1 attempt 5,ECO routed,30.3,0,6.0,,0,7145,"d7dee3b with a last hold stage: 409 cells added, routes 33 and 29 min; signoff FAIL on clocks (clock pin slew 77.5 ps at TT) and nets_rerouted 1,253 (runs/24_eco1.rst)"
+ECO 1.1 attempt 7,ECO routed,25.5,0,1.7,,0,7147,"0335da2 rules off in both routes, clock leaf by nearest driver: 429 cells added, routes 12 and 11 min; signoff 28 passed, goals fail: hold_slack_ns +1.7 ps, nets_rerouted 1,017, both in signoff/pending; own checks 0 of 6 failed; readback PASS (runs/24_eco1.rst)"

@@ -1,0 +1,322 @@
+Release 1.1: the alarm hysteresis as an ECO
+============================================
+
+Release 1.1 adds hysteresis to ``temp_alarm`` (``doc/spec.rst``, Thermal
+sensor) as a functional ECO on release 1.0's routed database, built by
+``eco/eco1.mk`` (``eco/README.rst``). This record gives the patch, the seven
+attempts at placing and routing it, the database of the last attempt, and
+the breakdown of release 1.0's ``core_clk`` skew. No attempt met every goal,
+and release 1.1 is not declared.
+
+Each attempt ran from a copy of release 1.0's ``5_route.odb`` (the database
+of the clean-clone run of 9fda2db, byte for byte release 1.0's) in a build
+folder of its own, with 12 threads for the ECO's stages.
+
+The patch
+---------
+
+``eco/cones.py`` compares release 1.0's synthesized netlist with that of
+the patched RTL. Synthesis maps the whole netlist anew, so a structural
+compare marks 5,960 endpoints as changed; the patch therefore takes the new
+registers, and the endpoints listed in ``eco/eco1.mk`` (the ``temp_alarm``
+flop and ``ahb_hrdata[25:16]``), and the equivalence check of
+``signoff/iosm_eco1.toml`` proves the result against the patched synthesis.
+Each cone stops at a net whose logic reads the same as a net of release 1.0
+that the final netlist still has.
+
+.. list-table:: Patch size (every attempt)
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - new registers (scan flops, 20 on ``fabric_clk``, 20 on ``ref_clk``)
+     - 40
+   * - copied gates
+     - 219
+   * - port buffers on ``ahb_hwdata[25:16]``, which release 1.0 left unread
+     - 10 (from attempt 2)
+   * - gates swept because their outputs were no longer read
+     - 14
+   * - leaf nets taken from the database
+     - 66
+
+The new flops are ``SDFHx1`` from the start, on ``scan_en``, and go into
+chain 7, which holds every ``fabric_clk`` and ``ref_clk`` flop, after a
+flop of their own clock whose successor has the same clock, so no lockup
+latch is added. Chain 7 grows from 976 to 1,016 flops; the other seven keep
+976 or 977.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What changed
+     - Cells added
+     - Router, violations by pass, time
+     - Nets rerouted (``signoff``)
+     - Hold at FF (``signoff``)
+   * - 1 (c62d455)
+     - resizer hold repair with an 8 ps margin
+     - 431
+     - 2,821, 1,068, 964, 38, 2, 0; 34 min 38 s
+     - 1,312
+     - +2.4 ps
+   * - 2 (c95f387 and the next two rows of fixes)
+     - port buffers; one ``BUFx2`` in front of each endpoint under 6 ps;
+       one clear site beside each new cell
+     - 373
+     - 2,661, 1,052, 976, ..., 0; 33 min 28 s
+     - 1,137
+     - +3.5 ps
+   * - 3
+     - synthesis buffers dropped from the copied cones (167 gates)
+     - 321
+     - stopped by hand in the first pass (1,601 at 60%)
+     - 
+     - 
+   * - 4
+     - as 3, and each new cell on the free sites near its target with the
+       fewest kept M2 and M3 wires and V1 and V2 vias over it
+       (``eco/sites.py``)
+     - 327
+     - 1,800, 197, 163, 17, 0; 12 min 58 s
+     - 862
+     - +1.0 ps
+   * - 5 (d7dee3b)
+     - as 4 with the synthesis buffers back; each new flop on the clock
+       leaf of the nearest register of its clock net; a last hold stage on
+       the routed patch (36 more buffers)
+     - 409
+     - 2,650, 826, 786, 20, 4, 4, 0; 33 min, then 491, 396, 393, 4, 1, 1,
+       0; 29 min
+     - 1,253
+     - +6.0 ps
+   * - 6
+     - as 5, with the clock nets' rules off for the route
+     - 
+     - 1,992, ..., 0; 17 min for the first route, then stopped by hand
+     - 
+     - 
+   * - 7 (0335da2)
+     - as 6; each new flop on the leaf whose driver is nearest, each new
+       flop already on a leaf counting as 5 um more
+     - 429
+     - 2,161, 187, 148, 30, 0; 12 min 29 s, then 267, 0; 11 min 6 s
+     - 1,017
+     - +1.7 ps
+
+What each attempt showed:
+
+- Attempt 1 failed ``electrical`` on ``port_buffers``: ``ahb_hwdata[25:16]``,
+  unread in release 1.0 and so never buffered, fed the copied cones
+  directly. Its worst hold was on one of them (``ahb_hwdata[16]`` into
+  ``registers.sensor_hysteresis[0]``, +2.4 ps at FF). The resizer's repair
+  had read the new nets from the global route and promised 8 ps. Every
+  other group passed, equivalence, RTL match, DRC (0) and LVS among them,
+  and the six own checks passed on its database.
+- Attempt 2 passed ``frozen`` and ``electrical``. Of the 754 release 1.0
+  nets whose wires changed, 148 were the patch's and 606 were moved by the
+  router, and 273 of those were the tree's clock nets with a non-default
+  rule: 273 of all 274 such nets. Its worst hold, +3.5 ps at FF at
+  ``issue.sub_nlb[12]``, sits on a path that the patch did not touch, under
+  a clock branch that took new wires.
+- Attempt 3 was meant to measure the cone without the synthesis buffers.
+  Its route was started by mistake in attempt 2's folder, on attempt 2's
+  database, and stopped there; attempt 4 took its cone.
+- Attempt 4 cut the kept wire crossings over the new cells from 9,559 (the
+  legalizer's sites) to 4,040 and the router's first pass from 2,661 to
+  1,800 violations, and its route took 13 minutes. Of the 521 release 1.0
+  nets with other wires, 154 were the patch's and 367 moved by the router,
+  273 of them again the clock nets with a rule; taking the rules off the
+  nets for the route did not keep the router off them. Two faults followed
+  from the cone without buffers and from the site search: 23 pins over the
+  slew limit at SS (``sensor_interface.last_code[3]`` scan input at 0.395 ns)
+  and hold at +1.0 ps at FF, on the scan input of
+  ``sensor_interface.status_send.ack_sync.first``, whose clock leaf had taken
+  several of the new ``ref_clk`` flops (+12.9 ps before the ECO). On the
+  same database ``issue.sub_nlb[12]`` read +7.0 ps before the ECO and
+  +2.0 ps after it, its capture clock 3.8 ps later through the re-drawn
+  branch.
+- Attempt 5 put the synthesis buffers back, took each new flop's clock
+  from the nearest register's leaf, and added the last hold stage
+  (``flow/eco1_hold.tcl``): an extraction of the routed patch in a child
+  session, one ``BUFx2`` in front of each of the 36 endpoints then under
+  6 ps, and a second route of those 72 nets. Hold at FF came to +6.0 ps and
+  every sign-off group passed but two: ``clocks``, with 17 clock pins over
+  the 60 ps slew limit at TT (77.5 ps at
+  ``sensor_interface.settings_receive.receive_data[24]``, a new flop whose
+  leaf driver was far away), and ``goals`` on ``nets_rerouted`` (1,253): the
+  two routes moved 652 release 1.0 nets, 250 of them clock nets with the
+  tree's rule. Its DRC read 0, LVS, equivalence, RTL match, gate-level runs
+  and mutants passed, and the six own checks passed on it.
+- Attempt 6 took the rules off the clock nets for both routes; its first
+  route ended clean in 17 minutes, and it was stopped by hand in the hold
+  stage once attempt 5's clock slew fault was read, which it shared.
+- Attempt 7 spread the 40 new flops over 19 clock leaves. Its routed patch
+  read +1.2 ps of hold at FF in the flow's own timing, and the last hold
+  stage buffered the 56 endpoints under 6 ps. Of the 575 release 1.0 nets
+  with other wires, 218 were the patch's and 357 were moved by the router,
+  273 of them again the clock nets with the tree's rule and 84 others.
+  No route of any attempt stopped on DRT-1231, so no net was routed afresh
+  for a pin.
+
+The database of attempt 7
+-------------------------
+
+Commit 0335da2, ``make eco1-hold`` and ``make eco1-final`` in a clone with
+12 threads: placement and repair 1 min 55 s, the two routes with the
+extraction and the last hold stage between them 31 min 4 s, final stage and
+GDS 3 min 24 s. Then, in this checkout on the same database,
+``signoff run signoff/iosm_eco1.toml -j 10 --record`` (16 min 23 s), the six
+own checks, ``make eco1-views`` and ``make eco1-readback``.
+
+.. code-block:: text
+
+   cones: 40 new registers, 11 changed endpoints, 219 cells copied, 66 leaf nets
+   eco1: 219 gates, 40 registers and 10 port buffers added
+   eco1: 14 gates removed
+   sites: 269 cells placed, 4 without a clear site beside them, 3960.0 kept wire crossings over them
+   eco1: new flops on 19 clock leaves
+   eco1: hold round 1, 92 endpoints under 6 ps, 92 buffered
+   eco1: 104 hold buffers
+   eco1: 535 nets to route
+   eco1_last: hold round 1, 56 endpoints under 6 ps, 56 buffered
+   eco1_last: 112 nets to route
+   rerouted: 575 nets of release 1.0 with other wires, 429 new nets, 14 nets removed
+   rerouted: 218 of the changed nets were routed by the ECO, 357 were moved by the router
+   SIGNOFF FAIL iosm_eco1 (not signed off): 28 passed; failed: goals
+           fail hold_slack_ns: 0.001736 (at least 0.0047)
+           fail nets_rerouted: 1017 (at most 1000)
+
+The names of the 357 moved nets are in ``eco1_rerouted.txt`` of the ECO's
+results folder (``eco/rerouted.py``): 273 are the clock nets with the tree's
+rule (``clknet_0_*`` and the gate output nets), 4 are other clock nets and
+80 are signal nets.
+
+.. list-table:: Release 1.0 against release 1.1 (attempt 7), from ``signoff``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup WNS func SS / TT / FF
+     - +33.0 / +214.5 / +286.9 ps
+     - +25.5 / +212.1 / +285.3 ps
+   * - Setup WNS shift SS / TT / FF
+     - +642.0 / +790.8 / +874.3 ps
+     - +640.5 / +789.9 / +873.9 ps
+   * - Hold WNS func SS / TT / FF
+     - +10.2 / +6.1 / +1.4 ps
+     - +14.9 / +10.7 / +1.7 ps
+   * - Hold WNS shift SS / TT / FF
+     - +10.2 / +6.1 / +2.8 ps
+     - +14.9 / +10.7 / +1.7 ps
+   * - TNS, setup and hold
+     - 0
+     - 0
+   * - Port skew ``core_clk`` at SS, clock pin slew at TT
+     - 38.5 ps, 53.7 ps
+     - 39.8 ps, 55.5 ps
+   * - Cells added, removed, moved
+     - 
+     - 429, 14, 0
+   * - Nets rerouted
+     - 
+     - 1,017
+   * - DRC (stock markers not judged), LVS
+     - 0 (74,076), pass
+     - 0 (74,244), pass
+   * - Static IR drop VDD / VSS / VDDA
+     - 0.91 / 1.58 / 0.02%
+     - 0.91 / 1.58 / 0.02%
+   * - Power at TT (estimate)
+     - 65.4 mW
+     - 65.5 mW
+   * - Cells at synthesis, placed
+     - 46,088, 52,484
+     - 46,070, 52,899
+   * - Lines, branches, mutants (all, control)
+     - 99.0%, 97.0%, 93.3%, 100%
+     - 99.0%, 97.0%, 93.3%, 100%
+   * - Scan chains (own check)
+     - 976 to 977 flops
+     - 976 to 1,016 flops
+   * - Idle ratio, SLVT share, utilization (own checks)
+     - 7.9%, 6.1%, 52.7%
+     - 7.9%, 6.2%, 52.8%
+   * - ``core_clk`` skew SS / FF, ``ref_clk`` SS (own check)
+     - 135 / 77 ps, 42 ps
+     - 139 / 79 ps, 45 ps
+   * - Sensor pins, worst input hold (own check)
+     - +15 ps
+     - +20 ps
+   * - Die
+     - 35,805 um2
+     - 35,805 um2
+
+The abstract's 1,557 pins equal release 1.0's (``eco/lef_pins.py``) and
+``make eco1-readback`` gave ``readback: PASS, 0 problems``. The routed
+picture with the new cells in red is ``runs/routed_eco1.png``. The patched
+synthesis has 18 cells fewer than release 1.0's, since it maps the whole
+netlist anew.
+
+Open, and what was not run
+--------------------------
+
+- Hold at FF (+1.7 ps against +4.7) and rerouted nets (1,017 against 1,000)
+  stand in ``signoff/pending``. Attempt 5 shows that the rules kept on in
+  the route leave +6.0 ps of hold; the next attempt keeps them on with
+  attempt 7's clock leaf choice. That was not run.
+- The clean-clone ``make signoff SIGNOFF_ARGS=--record`` of one commit,
+  which rebuilds release 1.0 and then the ECO, was not run, nor
+  ``signoff run signoff/iosm_eco1.toml --release``.
+- The claim that hysteresis 0 leaves every port as in release 1.0 rests on
+  the rule reducing to release 1.0's and on all twelve runs of the patched
+  testbench; no formal comparison of the two designs was run.
+- Chain 7 is 1,016 flops long against 976 or 977 for the others; moving
+  flops between chains would rewire nets that the ECO leaves alone.
+
+Skew of ``core_clk`` on release 1.0
+-----------------------------------
+
+``scripts/clock_report.py --breakdown`` splits the sinks of release 1.0's
+``core_clk`` tree (``6_final.odb`` with ``6_final.spef`` of the run of
+9fda2db, late rising arrivals at the clock pins, 62 s):
+
+.. list-table:: ``core_clk`` skew by sink set
+   :header-rows: 1
+
+   * - Set
+     - Pins
+     - Skew SS / FF (ps)
+     - Latest pin at SS (ps)
+     - Earliest pin at SS (ps)
+   * - SRAM clock pins
+     - 25
+     - 86 / 42
+     - ``commands.g_bank[1].u_ram.ram/clk`` (532)
+     - ``issue.u_tag_pool.g_list_ram[0].u_ram.ram/wclk`` (446)
+   * - flops on branches under clock gates
+     - 7,260
+     - 135 / 77
+     - ``response_send.data[9]`` (557)
+     - ``cutter.queue_command[0][251]`` (422)
+   * - flops on branches with no clock gate
+     - 124
+     - 10 / 9
+     - ``credit[9]`` (529)
+     - ``config_receive.receive_data[6]`` (519)
+   * - all sinks
+     - 7,409
+     - 135 / 77
+     - as for the gated flops
+     - as for the gated flops
+
+The 135 ps come from the gated branches alone: the same two flops set both
+ends of the gated set and of the whole tree, at SS and at FF. The SRAM pins
+span 86 ps inside that range, 24 ps short of either end, and the 124
+ungated flops sit in its middle. Whether the two extreme flops hang under
+the same clock gate was not read.

@@ -22,7 +22,11 @@ same layout (`runs/23_release_run.rst`). The flow of 9fda2db differs from
 447a869 in the last hold stage only: it opens the incremental global route
 before its edits, both ECO stages check that every net has a route guide
 before their detailed route, and an endpoint with under 40 ps of setup
-slack is not buffered there. Later commits change records only.
+slack is not buffered there. Later commits leave release 1.0's RTL,
+testbench, flow settings and database as they are: they add release 1.1
+(below), move the sign-off settings that both releases share into
+`signoff/iosm_common.toml`, and let the four-state run and the gating check
+take their source folders as arguments.
 
 The RTL was frozen at commit 0902ff2, and two RTL changes were made since
 under the freeze rule (`doc/spec.rst`, RTL freeze).
@@ -110,13 +114,68 @@ Known weaknesses and open items:
   would save about 11% of the hold buffers of an earlier tree
   (`runs/15_holds_and_exceptions.rst`) and is not in the flow.
 
+## Release 1.1
+
+Release 1.1 adds hysteresis to the over-temperature alarm: a field
+`TSENSE_THRESHOLD[25:16]`, reset 0, by which the last code must fall below
+the threshold before `temp_alarm` drops (`doc/spec.rst`, Thermal sensor).
+With hysteresis 0 every port behaves as in release 1.0. The change is a
+functional ECO on release 1.0's routed database, built by `make` from the
+patches and scripts in `eco/` (`eco/README.rst`), so `make` still rebuilds
+release 1.0 as it was signed off. Its sign-off configuration is
+`signoff/iosm_eco1.toml`: the locked limits, the settings shared with
+release 1.0, a `[frozen]` table on release 1.0's final database (ports,
+pins, pin order, outline, placement and clock tree, with the 14 swept gates
+and the 40 new flops listed) and the ECO's own goals.
+
+Release 1.1 is not declared. The ECO's database of commit 0335da2
+(`runs/24_eco1.rst`, attempt 7, made in this checkout from a copy of release
+1.0's routed database, not yet from a clean clone) gives SIGNOFF FAIL without `signoff/pending` (28 passed; failed: goals). Every
+check of `signoff` passes on it but two of the ECO's goals, which stand in
+`signoff/pending` with their figures: hold reaches +1.7 ps at FF against
++4.7 ps, and 1,017 nets are rerouted against at most 1,000. Both come from
+the router, which draws 273 of the 274 clock nets that carry the tree's
+non-default rule anew in every route of the patch, so that clock latency
+moves at endpoints the ECO did not touch; 429 of the rerouted nets are the
+patch's own new nets. Attempt 5 (d7dee3b), which kept the rules on in the
+route, reached +6.0 ps of hold but missed the clock pin slew limit. The one clean-clone
+`make signoff` that rebuilds release 1.0 and then the ECO has not been run.
+
+| Target | Goal | Release 1.0 | Release 1.1 (0335da2, attempt 7) | Status |
+| --- | --- | --- | --- | --- |
+| Hold, worst of all modes and corners | at least +4.7 ps (ECO goal) | +1.4 ps | +1.7 ps at FF (`issue.sub_nlb[10]`) | missed, in `signoff/pending` |
+| Hold, `func` | no negative slack | SS +10.2, TT +6.1, FF +1.4 ps | SS +14.9 ps, TT +10.7 ps, FF +1.7 ps | met |
+| Hold, `shift` | no negative slack | SS +10.2, TT +6.1, FF +2.8 ps | SS +14.9 ps, TT +10.7 ps, FF +1.7 ps | met |
+| Setup, `func` | no negative slack | SS +33.0, TT +214.5, FF +286.9 ps | SS +25.5 ps, TT +212.1 ps, FF +285.3 ps | met |
+| Setup, `shift` | no negative slack | SS +642.0, TT +790.8, FF +874.3 ps | SS +640.5 ps, TT +789.9 ps, FF +873.9 ps | met |
+| Cells moved | 0 (ECO goal) | | 0 | met |
+| Cells added, removed | | | 429 added (219 gates, 40 flops, 10 port buffers, 160 hold buffers), 14 removed | figures |
+| Nets rerouted | at most 1,000 (ECO goal) | | 1,017 | missed, in `signoff/pending` |
+| Equivalence with the patched synthesis, RTL match | `signoff` | pass | pass | met |
+| Bench, coverage, mutants on the patched RTL | `signoff` | | PASS; lines 99.0%, branches 97.0%; 93.3% and 100.0% of the mutants caught (survivors 19 and 22 as in release 1.0) | met |
+| Clocks | port skew within 58.8 ps, clock pin slew 60 ps at TT | 38.5 ps, 53.7 ps | 39.8 ps, 55.5 ps | met |
+| 0, LVS | `signoff` | 0 (74,076 stock markers), pass | 0 (74,244 stock markers), pass | met |
+| Static 1.58 drop | 2% per rail | VSS 1.58% | 1.58% (worst rail) | met |
+| Power at TT | figure | 65.4 mW | 65.5 mW (estimate) | figure only |
+| Cells | about 50,000 | 46,088 at synthesis, 52,484 placed | 46,070 at synthesis, 52,899 placed | met |
+| Own checks | `doc/checks.rst` | 0 of 6 failed | 0 of 6 failed: scan 8 chains of 976 to 1,016 flops, idle 7.9%, SLVT 6.2%, utilization 52.8%, `core_clk` skew 139 ps at SS, sensor input hold +20 ps | met |
+| Four-state run, gating check | no unknown control output, gating rules | pass | pass on the patched RTL | met |
+| Abstract pins | equal to release 1.0's | | 1,557 of 1,557 equal (`eco/lef_pins.py`) | met |
+| Hand-off views | built and read back | `readback: PASS` | `readback: PASS, 0 problems` (`make eco1-readback`) | met |
+
+Open for release 1.1: the hold and rerouted-net goals, the clean-clone run of one
+commit with both sign-offs, and `signoff run signoff/iosm_eco1.toml
+--release`. Chain 7 carries the 40 new flops, so the chains are 976 to
+1,016 flops long instead of 976 to 977.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with clocking, resets, formats and units
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings and the test or run covering each
 - `doc/floorplan.rst`: outline sizing, macro rows and channels, power grid
-- `doc/integration.rst`: notes for the DPU top
+- `doc/integration.rst`: notes for the DPU top, release 1.1 included
+- `eco/README.rst`: the release 1.1 ECO, its patches and stages
 - `model/murphi/README.rst`: the Murphi models and what they leave out
 - `runs/`: the table of runs and a record of each run that decided something
 
@@ -131,11 +190,11 @@ Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run |
+| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run, and the same function checks, gating check and four-state run on release 1.1's patched RTL |
 | `make clock-gating` | the gating rules on the RTL, with watchers bound into the SRAM models and gate cells |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make` | the flow to GDS and the hand-off views in `build/views/` (GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty timing model per corner, each written in its own session from the SDC without `set_driving_cell`) |
-| `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst`; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst` on release 1.0, then `signoff run signoff/iosm_eco1.toml`, the same own checks, the four-state run and the abstract pin compare on release 1.1; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` for both |
 | `make readback` | the views read at a top of two instances: abstract pins against the GDS, each timing model with its SDC, the model against flat timing |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow, each stage restarting from the saved one before it |
 | `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs before the name-only stage `flow/eco_names.tcl`; it refuses a database that already holds it |
@@ -143,5 +202,10 @@ Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
 | `make xprop` | four-state Icarus run of the top after reset |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make eco1-function` | `signoff` on lock, design, bench, coverage and mutants of the patched RTL of release 1.1 (in `make ci`) |
+| `make eco1-clock-gating`, `make eco1-xprop` | the gating check and the four-state run on the patched RTL (in `make ci`) |
+| `make eco1-final` | the release 1.1 ECO on release 1.0's routed database, through its stages in `eco/README.rst`, to its `6_final` |
+| `make eco1-views`, `make eco1-readback` | release 1.1's views in `build/views_eco1/`, and their read-back at the two-instance top |
+| `make eco1-picture` | `runs/routed_eco1.png`, the ECO's routed database with its new cells in red |
 
 Build results go to `build/`, which is not committed.
