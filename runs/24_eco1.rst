@@ -190,6 +190,8 @@ own checks, ``make eco1-views`` and ``make eco1-readback``.
    SIGNOFF FAIL iosm_eco1 (not signed off): 28 passed; failed: goals
            fail hold_slack_ns: 0.001736 (at least 0.0047)
            fail nets_rerouted: 1017 (at most 1000)
+   (run again with the two rows in signoff/pending, -j 12, 858 s:)
+   SIGNOFF OPEN iosm_eco1 (not signed off): 28 passed; open: goals
 
 The names of the 357 moved nets are in ``eco1_rerouted.txt`` of the ECO's
 results folder (``eco/rerouted.py``): 273 are the clock nets with the tree's

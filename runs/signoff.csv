@@ -21,3 +21,25 @@ iosm,setup_slack_ns,0.033039
 iosm,synth_cells,46088
 iosm,timed_endpoints,33807
 iosm,wire_length_um,422489
+iosm_eco1,bench_burst_issue_cycles,8
+iosm_eco1,bench_first_issue_cycles,4
+iosm_eco1,bench_idle_end_ns,5928
+iosm_eco1,bench_idle_start_ns,1224
+iosm_eco1,bench_issue_rate,1
+iosm_eco1,bench_merge_rate,1
+iosm_eco1,bench_release_cycles,6
+iosm_eco1,bench_steady_end_ns,3318
+iosm_eco1,bench_steady_start_ns,910
+iosm_eco1,cell_area_um2,7146.71
+iosm_eco1,core_area_um2,34970
+iosm_eco1,die_area_um2,35804.9
+iosm_eco1,excepted_endpoints,9620
+iosm_eco1,exceptions,28
+iosm_eco1,hold_slack_ns,0.001736
+iosm_eco1,max_delays_ns,13.176
+iosm_eco1,period_ns,1.176
+iosm_eco1,power_mw,65.4909
+iosm_eco1,setup_slack_ns,0.025528
+iosm_eco1,synth_cells,46070
+iosm_eco1,timed_endpoints,33967
+iosm_eco1,wire_length_um,429238

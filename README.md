@@ -130,7 +130,7 @@ and the 40 new flops listed) and the ECO's own goals.
 
 Release 1.1 is not declared. The ECO's database of commit 0335da2
 (`runs/24_eco1.rst`, attempt 7, made in this checkout from a copy of release
-1.0's routed database, not yet from a clean clone) gives SIGNOFF FAIL without `signoff/pending` (28 passed; failed: goals). Every
+1.0's routed database, not yet from a clean clone) gives `SIGNOFF OPEN iosm_eco1 (not signed off): 28 passed; open: goals`. Every
 check of `signoff` passes on it but two of the ECO's goals, which stand in
 `signoff/pending` with their figures: hold reaches +1.7 ps at FF against
 +4.7 ps, and 1,017 nets are rerouted against at most 1,000. Both come from
