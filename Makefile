@@ -101,6 +101,7 @@ signoff: views eco1-views
 	signoff run signoff/iosm_eco1.toml -j 12 --out build/signoff/iosm_eco1 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks CHECKS_FINAL=$(ECO1_RESULTS) CHECKS_DIR=build/checks_eco1 || status=1; \
 	$(MAKE) --no-print-directory -f Makefile eco1-xprop || status=1; \
+	$(MAKE) --no-print-directory -f Makefile eco1-formal || status=1; \
 	python3 eco/lef_pins.py $(VIEWS)/iosm.lef $(ECO1_VIEWS)/iosm.lef || status=1; \
 	exit $$status
 

@@ -68,11 +68,19 @@ placement estimates and marks every result as an estimate.
      - the pin sections of release 1.1's LEF abstract against release 1.0's
      - every pin equal in direction, use, layer and shapes
      - a copy of release 1.0's abstract with ``ahb_haddr[0]`` moved by 1 um
+   * - ``tests/formal/hyst0/run.sh`` (release 1.1)
+     - with the hysteresis at 0, the patched ``csr`` and ``tsense_ctrl``
+       against release 1.0's, by k-induction (``make eco1-formal``)
+     - both proofs pass; a counterexample or an undecided proof fails
+     - ``run.sh --bad``: a ``tsense_ctrl`` whose alarm falls at ``<=``, and
+       ``csr`` with hysteresis writes left free, both fail with a
+       counterexample
 
 For release 1.1, ``make signoff`` runs the six scripts again on the ECO's
 database (``CHECKS_FINAL`` set to ``build/flow/results/asap7/iosm/eco1``,
 results in ``build/checks_eco1/``), then the four-state run on the patched
-RTL and ``eco/lef_pins.py`` on the two abstracts.
+RTL, the zero-hysteresis proof and ``eco/lef_pins.py`` on the two
+abstracts.
 
 Scan shift
 ----------

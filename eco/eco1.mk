@@ -5,7 +5,7 @@ ECO1_SRC = $(ECO1)/src
 ECO1_RTL = $(ECO1_SRC)/rtl/iosm_pkg.sv $(filter-out $(ECO1_SRC)/rtl/iosm_pkg.sv,$(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.sv))))
 ECO1_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco1-src eco1-function eco1-clock-gating
+.PHONY: eco1-src eco1-function eco1-clock-gating eco1-formal
 
 # Patched copy of rtl/ and tb/. Files whose content is unchanged keep their
 # dates, so synthesis runs again only after a change to a patch.
@@ -23,6 +23,11 @@ eco1-clock-gating: eco1-src
 # testbench, coverage and mutants on the patched RTL
 eco1-function: eco1-src
 	signoff run signoff/iosm_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco1_function
+
+# with the hysteresis at 0, csr and tsense_ctrl against release 1.0, by
+# k-induction
+eco1-formal: eco1-src
+	tests/formal/hyst0/run.sh rtl $(ECO1_SRC)/rtl build/formal_hyst0
 
 ECO1_RESULTS = $(IOSM_WORK)/results/asap7/iosm/eco1
 ECO1_THREADS = 12
@@ -57,21 +62,32 @@ eco1-place: eco1-cones
 	IOSM_ECO_CHAINS=$(IOSM_RESULTS)/scan_chains.json \
 	  $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1
 
-# Routing of a stage's nets ($(1) into $(2)). Where the router stops on a
-# pin that it cannot reach (DRT-1231), that pin's net loses its wires too
-# and the route starts again, up to five times. The pins are kept in
-# $(2)_pins.txt.
+# Routing of a stage's nets ($(1) into $(2)) in a session of its own, in
+# which every other net is a special net (eco/held_route.py). The router
+# drew every rule-bound clock net anew on a database read as it is, kept
+# wires or not. An attempt that ends with violations on held wires releases
+# those nets for the next one ($(2)_released.txt). Where the router stops on
+# a pin that it cannot reach (DRT-1231), that pin's net loses its wires and
+# the route starts again ($(2)_pins.txt). Five attempts at most.
+ECO1_LOGS = $(IOSM_WORK)/logs/asap7/iosm/eco1
 define eco1_route
-	rm -f $(ECO1_RESULTS)/$(2)_pins.txt
-	touch $(ECO1_RESULTS)/$(2)_pins.txt
+	rm -f $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt $(ECO1_LOGS)/$(2)_route_*.log
+	touch $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt
+	mkdir -p $(ECO1_LOGS)
 	for attempt in 1 2 3 4 5; do \
-	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(ECO1_RESULTS)/$(2)_pins.txt \
-	    $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
-	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(IOSM_WORK)/logs/asap7/iosm/eco1/$(2)_route_$$attempt.log | head -1); \
-	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
-	  echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; \
+	  log=$(ECO1_LOGS)/$(2)_route_$$attempt.log; \
+	  openroad -python -no_splash -exit eco/held_route.py $(ECO1_RESULTS)/$(1).odb $(ECO1_RESULTS)/$(2).odb \
+	    $(ECO1_RESULTS)/$(2)_held $(ECO1_THREADS) $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt \
+	    $(IOSM_LEFS) > $$log 2>&1; \
+	  status=$$?; \
+	  test $$status = 0 && break; \
+	  tail -3 $$log; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -n "$$pin" ]; then echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; elif [ $$status != 3 ]; then exit 1; fi; \
+	  test $$attempt -lt 5 || exit 1; \
 	done
+	grep -h '^held_route:' $(ECO1_LOGS)/$(2)_route_*.log
+	cp $(ECO1_RESULTS)/$(1).sdc $(ECO1_RESULTS)/$(2).sdc
 endef
 
 eco1-route:

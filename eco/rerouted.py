@@ -2,8 +2,9 @@
 
 openroad -python eco/rerouted.py START.odb ECO.odb RESULTS_DIR
 
-RESULTS_DIR holds eco1_nets.txt (the nets that the ECO routes) and
-eco1_pins.txt (the pins that stopped a route attempt with DRT-1231).
+RESULTS_DIR holds eco1_nets.txt (the nets that the ECO routes), the pins
+that stopped a route attempt with DRT-1231 (*_pins.txt) and the held nets
+that a route released for a violation (*_released.txt).
 """
 
 import sys
@@ -37,20 +38,24 @@ def main():
     start_path, eco_path, results = sys.argv[1], sys.argv[2], Path(sys.argv[3])
     start, eco = wires(start_path), wires(eco_path)
     patch = set(names(results / "eco1_nets.txt"))
-    pins = names(results / "eco1_pins.txt")
+    pins = [pin for path in sorted(results.glob("*_pins.txt")) for pin in names(path)]
+    released = {name for path in sorted(results.glob("*_released.txt")) for name in names(path)}
 
     changed = sorted(name for name in eco if name in start and eco[name] != start[name])
     added = sorted(name for name in eco if name not in start)
     removed = sorted(name for name in start if name not in eco)
     in_patch = [name for name in changed if name in patch]
-    moved = [name for name in changed if name not in patch]
+    moved = [name for name in changed if name not in patch and name not in released]
+    freed = [name for name in changed if name not in patch and name in released]
 
     print(f"rerouted: {len(changed)} nets of release 1.0 with other wires, {len(added)} new nets, "
           f"{len(removed)} nets removed")
     print(f"rerouted: {len(in_patch)} of the changed nets were routed by the ECO, "
-          f"{len(moved)} were moved by the router")
+          f"{len(freed)} were released for a violation on their wires, {len(moved)} were moved otherwise")
     for pin in pins:
         print(f"rerouted: DRT-1231 on {pin}, its net routed afresh")
+    for name in freed:
+        print(f"rerouted: released for a violation {name}")
     for name in moved:
         print(f"rerouted: moved by the router {name}")
     return 0

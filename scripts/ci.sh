@@ -27,6 +27,7 @@ step xprop make --no-print-directory xprop
 step eco1-function make --no-print-directory eco1-function
 step eco1-clock-gating make --no-print-directory eco1-clock-gating
 step eco1-xprop make --no-print-directory eco1-xprop
+step eco1-formal make --no-print-directory eco1-formal
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -183,23 +183,24 @@ commit with both sign-offs, and `signoff run signoff/iosm_eco1.toml
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog and
-Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
+platform, Yosys with `read_slang`, SymbiYosys with Z3 (Debian package
+`z3`), OpenSTA, Verilator, Icarus Verilog and Python 3. `make model` also needs Rumur, from the Debian package `rumur`.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run, and the same function checks, gating check and four-state run on release 1.1's patched RTL |
+| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run, and the same function checks, gating check and four-state run on release 1.1's patched RTL, with its zero-hysteresis proof |
 | `make clock-gating` | the gating rules on the RTL, with watchers bound into the SRAM models and gate cells |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make` | the flow to GDS and the hand-off views in `build/views/` (GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty timing model per corner, each written in its own session from the SDC without `set_driving_cell`) |
-| `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst` on release 1.0, then `signoff run signoff/iosm_eco1.toml`, the same own checks, the four-state run and the abstract pin compare on release 1.1; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` for both |
+| `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst` on release 1.0, then `signoff run signoff/iosm_eco1.toml`, the same own checks, the four-state run, the zero-hysteresis proof and the abstract pin compare on release 1.1; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` for both |
 | `make readback` | the views read at a top of two instances: abstract pins against the GDS, each timing model with its SDC, the model against flat timing |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow, each stage restarting from the saved one before it |
 | `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs before the name-only stage `flow/eco_names.tcl`; it refuses a database that already holds it |
 | `make -f flow/flow.mk stage-timing IOSM_STAGE=5_1_grt` | timing of a saved stage in both modes at both corners |
 | `make xprop` | four-state Icarus run of the top after reset |
+| `make eco1-formal` | the k-induction proof that release 1.1 with hysteresis 0 matches release 1.0 in `csr` and `tsense_ctrl` (`tests/formal/hyst0/`) |
 | `make model` | the two Murphi models (outside CI, a few minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make eco1-function` | `signoff` on lock, design, bench, coverage and mutants of the patched RTL of release 1.1 (in `make ci`) |
