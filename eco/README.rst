@@ -31,9 +31,12 @@ the change and ``eco/eco1.mk`` builds it.
        fewest kept M2 and M3 wires and V1 and V2 vias over them
    * - ``held_route.py``
      - the routing of a stage's nets, in a session read from DEF in which
-       every other net is a special net with its wires as fixed shapes; a
-       held net in a violation that the router can't clear is released and
-       routed again
+       every other net is a special net with its wires as fixed shapes.
+       Held nets whose wires run over the pins or obstructions of a cell to
+       connect are released ahead, since the router checks nothing between
+       two fixed shapes. The routed wires are copied back, and the router's
+       own check runs on the result. A held net in a violation of either
+       is released for the next attempt
    * - ``rerouted.py``
      - the release 1.0 nets whose wires the ECO changed, the patch's and
        those that the router moved, by name (``eco1_rerouted.txt``)

@@ -4,7 +4,8 @@ openroad -python eco/rerouted.py START.odb ECO.odb RESULTS_DIR
 
 RESULTS_DIR holds eco1_nets.txt (the nets that the ECO routes), the pins
 that stopped a route attempt with DRT-1231 (*_pins.txt) and the held nets
-that a route released for a violation (*_released.txt).
+that a route released to the router, for a violation on their wires or
+for wires over a cell to connect (*_released.txt).
 """
 
 import sys
@@ -51,11 +52,11 @@ def main():
     print(f"rerouted: {len(changed)} nets of release 1.0 with other wires, {len(added)} new nets, "
           f"{len(removed)} nets removed")
     print(f"rerouted: {len(in_patch)} of the changed nets were routed by the ECO, "
-          f"{len(freed)} were released for a violation on their wires, {len(moved)} were moved otherwise")
+          f"{len(freed)} were released to the router, {len(moved)} were moved otherwise")
     for pin in pins:
         print(f"rerouted: DRT-1231 on {pin}, its net routed afresh")
     for name in freed:
-        print(f"rerouted: released for a violation {name}")
+        print(f"rerouted: released to the router {name}")
     for name in moved:
         print(f"rerouted: moved by the router {name}")
     return 0
