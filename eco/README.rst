@@ -29,14 +29,6 @@ the change and ``eco/eco1.mk`` builds it.
    * - ``sites.py``
      - the sites for the new cells: free sites near each target with the
        fewest kept M2 and M3 wires and V1 and V2 vias over them
-   * - ``held_route.py``
-     - the routing of a stage's nets, in a session read from DEF in which
-       every other net is a special net with its wires as fixed shapes.
-       Held nets whose wires run over the pins or obstructions of a cell to
-       connect are released ahead, since the router checks nothing between
-       two fixed shapes. The routed wires are copied back, and the router's
-       own check runs on the result. A held net in a violation of either
-       is released for the next attempt
    * - ``rerouted.py``
      - the release 1.0 nets whose wires the ECO changed, the patch's and
        those that the router moved, by name (``eco1_rerouted.txt``)
@@ -67,7 +59,7 @@ The steps, each restartable from the file that the one before it leaves in
        the new flops join the nearest clock leaves and are stitched into
        chain 7, and hold is mended by endpoint buffers (``5_1_eco1.odb``)
    * - ``eco1-route``
-     - ``eco/held_route.py``: detailed routing of the nets that lost their
+     - ``flow/eco1_route.tcl``: detailed routing of the nets that lost their
        wires, every other net keeping those of release 1.0
        (``5_2_eco1.odb``); a net whose pin stops the router (DRT-1231) loses
        its wires too and the route starts again

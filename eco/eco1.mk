@@ -62,41 +62,21 @@ eco1-place: eco1-cones
 	IOSM_ECO_CHAINS=$(IOSM_RESULTS)/scan_chains.json \
 	  $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1.tcl RUN_LOG_NAME_STEM=5_1_eco1
 
-# Routing of a stage's nets ($(1) into $(2)) in a session of its own, in
-# which every other net is a special net (eco/held_route.py). The router
-# drew every rule-bound clock net anew on a database read as it is, kept
-# wires or not. An attempt that ends with violations on held wires, in the
-# route or in the router's check of the result, releases those nets for the
-# next one ($(2)_released.txt). The check takes 36 GB, so it runs in a
-# process of its own. Where the router stops on
-# a pin that it cannot reach (DRT-1231), that pin's net loses its wires and
-# the route starts again ($(2)_pins.txt). Six attempts at most.
-ECO1_LOGS = $(IOSM_WORK)/logs/asap7/iosm/eco1
+# Routing of a stage's nets ($(1) into $(2)). Where the router stops on a
+# pin that it cannot reach (DRT-1231), that pin's net loses its wires too
+# and the route starts again, up to five times. The pins are kept in
+# $(2)_pins.txt.
 define eco1_route
-	rm -f $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt $(ECO1_LOGS)/$(2)_route_*.log
-	touch $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt
-	mkdir -p $(ECO1_LOGS)
-	test -f $(ECO1_RESULTS)/5_0_release_check.rpt || openroad -python -no_splash -exit eco/held_route.py --base \
-	  $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_0_release_check.rpt $(ECO1_THREADS)
-	for attempt in 1 2 3 4 5 6; do \
-	  log=$(ECO1_LOGS)/$(2)_route_$$attempt.log; \
-	  openroad -python -no_splash -exit eco/held_route.py $(ECO1_RESULTS)/$(1).odb $(ECO1_RESULTS)/$(2).odb \
-	    $(ECO1_RESULTS)/$(2)_held $(ECO1_THREADS) $(ECO1_RESULTS)/$(2)_pins.txt $(ECO1_RESULTS)/$(2)_released.txt \
-	    $(IOSM_LEFS) > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status = 0 ]; then \
-	    openroad -python -no_splash -exit eco/held_route.py --check $(ECO1_RESULTS)/$(2).odb $(ECO1_RESULTS)/$(2)_held \
-	      $(ECO1_THREADS) $(ECO1_RESULTS)/$(2)_released.txt $(ECO1_RESULTS)/5_0_release_check.rpt >> $$log 2>&1; \
-	    status=$$?; \
-	  fi; \
-	  test $$status = 0 && break; \
-	  tail -3 $$log; \
-	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	  if [ -n "$$pin" ]; then echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; elif [ $$status != 3 ]; then exit 1; fi; \
-	  test $$attempt -lt 6 || exit 1; \
+	rm -f $(ECO1_RESULTS)/$(2)_pins.txt
+	touch $(ECO1_RESULTS)/$(2)_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(ECO1_RESULTS)/$(2)_pins.txt \
+	    $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(IOSM_WORK)/logs/asap7/iosm/eco1/$(2)_route_$$attempt.log | head -1); \
+	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
+	  echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; \
 	done
-	grep -h '^held_route:' $(ECO1_LOGS)/$(2)_route_*.log
-	cp $(ECO1_RESULTS)/$(1).sdc $(ECO1_RESULTS)/$(2).sdc
 endef
 
 eco1-route:

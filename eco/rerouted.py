@@ -2,10 +2,8 @@
 
 openroad -python eco/rerouted.py START.odb ECO.odb RESULTS_DIR
 
-RESULTS_DIR holds eco1_nets.txt (the nets that the ECO routes), the pins
-that stopped a route attempt with DRT-1231 (*_pins.txt) and the held nets
-that a route released to the router, for a violation on their wires or
-for wires over a cell to connect (*_released.txt).
+RESULTS_DIR holds eco1_nets.txt (the nets that the ECO routes) and
+eco1_pins.txt (the pins that stopped a route attempt with DRT-1231).
 """
 
 import sys
@@ -39,24 +37,20 @@ def main():
     start_path, eco_path, results = sys.argv[1], sys.argv[2], Path(sys.argv[3])
     start, eco = wires(start_path), wires(eco_path)
     patch = set(names(results / "eco1_nets.txt"))
-    pins = [pin for path in sorted(results.glob("*_pins.txt")) for pin in names(path)]
-    released = {name for path in sorted(results.glob("*_released.txt")) for name in names(path)}
+    pins = names(results / "eco1_pins.txt")
 
     changed = sorted(name for name in eco if name in start and eco[name] != start[name])
     added = sorted(name for name in eco if name not in start)
     removed = sorted(name for name in start if name not in eco)
     in_patch = [name for name in changed if name in patch]
-    moved = [name for name in changed if name not in patch and name not in released]
-    freed = [name for name in changed if name not in patch and name in released]
+    moved = [name for name in changed if name not in patch]
 
     print(f"rerouted: {len(changed)} nets of release 1.0 with other wires, {len(added)} new nets, "
           f"{len(removed)} nets removed")
     print(f"rerouted: {len(in_patch)} of the changed nets were routed by the ECO, "
-          f"{len(freed)} were released to the router, {len(moved)} were moved otherwise")
+          f"{len(moved)} were moved by the router")
     for pin in pins:
         print(f"rerouted: DRT-1231 on {pin}, its net routed afresh")
-    for name in freed:
-        print(f"rerouted: released to the router {name}")
     for name in moved:
         print(f"rerouted: moved by the router {name}")
     return 0
