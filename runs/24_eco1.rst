@@ -3,14 +3,16 @@ Release 1.1: the alarm hysteresis as an ECO
 
 Release 1.1 adds hysteresis to ``temp_alarm`` (``doc/spec.rst``, Thermal
 sensor) as a functional ECO on release 1.0's routed database, built by
-``eco/eco1.mk`` (``eco/README.rst``). This record gives the patch, the seven
-attempts at placing and routing it, the database of the last attempt, and
-the breakdown of release 1.0's ``core_clk`` skew. No attempt met every goal,
-and release 1.1 is not declared.
+``eco/eco1.mk`` (``eco/README.rst``). This record gives the patch, the nine
+attempts at placing and routing it, the database of attempt 7, which
+``make`` builds, and the breakdown of release 1.0's ``core_clk`` skew. No
+attempt met every goal, and release 1.1 is not declared.
 
 Each attempt ran from a copy of release 1.0's ``5_route.odb`` (the database
 of the clean-clone run of 9fda2db, byte for byte release 1.0's) in a build
-folder of its own, with 12 threads for the ECO's stages.
+folder of its own, with 12 threads for the ECO's stages. Attempts 8 and 9
+kept attempt 7's placed patch (``5_1_eco1.odb``) and changed only the
+routes.
 
 The patch
 ---------
@@ -107,6 +109,26 @@ Attempts
      - 2,161, 187, 148, 30, 0; 12 min 29 s, then 267, 0; 11 min 6 s
      - 1,017
      - +1.7 ps
+   * - 8 (41dd72f)
+     - as 7, each route in a session of its own in which every other net is
+       a special net (``eco/held_route.py``); held nets in violations the
+       router can't clear released for a second attempt
+     - 458
+     - 845, 98, 108, 26, 20, 16, 16, 15, then 14 nets released and 905,
+       ..., 0; 16 min 9 s, then 0 after the first pass; 5 min 54 s
+     - 733
+     - +0.9 ps, with 24 shorts
+   * - 9 (565214b)
+     - as 8; held nets over the pins or obstructions of the cells to
+       connect released ahead, and ``drt::check_drc`` on each routed
+       database, whose new violations at the ECO's nets and cells release
+       more held nets
+     - 
+     - five attempts of the first route, the last four 0 in the router's
+       own passes; violations at the ECO in the check 136, 60, 48, 38;
+       stopped by hand
+     - 
+     - 
 
 What each attempt showed:
 
@@ -162,6 +184,39 @@ What each attempt showed:
   273 of them again the clock nets with the tree's rule and 84 others.
   No route of any attempt stopped on DRT-1231, so no net was routed afresh
   for a pin.
+- Attempt 8 held every net outside the patch as a special net, in a
+  session read from DEF, and copied the routed wires back into the
+  database (``wire.append``, each copy checked shape for shape). The
+  router then drew no net it was not given. Of 261 release 1.0 nets with
+  other wires, 247 were the patch's and 14 were released after the first
+  try of the first route, and 458 nets were new (``eco/rerouted.py``;
+  ``signoff`` counted 733). The routes took 16 and 6 minutes. Sign-off
+  failed ``lvs`` (24 shorts), ``routing`` (54 shorts on M2 and 97 corner
+  spacings on M2 to M4), ``drc`` (34 markers, corner and end-of-line
+  spacing) and ``goals``: hold +0.9 ps at FF at ``issue.sub_nlb[10]``,
+  whose D net ``_12727_`` is one of the shorted nets. The shorts come from
+  held wires across the M2 pins and obstructions of new scan flops
+  (``SDFHx1`` has M2 inside): the router checks nothing between two fixed
+  shapes. The spacing misses come from the router keeping no corner or
+  end-of-line spacing to a special net's shapes. The flow's own extraction
+  read the same +0.90 ps at that endpoint as ``signoff`` did on this
+  database, and +7.7 ps on the database before the last hold stage.
+- Attempt 9 released, ahead of each route, the held nets whose wires come
+  closer than the layer's spacing to a pin or obstruction of a cell on the
+  nets to route (45 nets), and ran ``drt::check_drc`` on each routed
+  database. Held nets in violations at the ECO's nets or cells were
+  released for the next attempt. The check takes 36 GB at 6 or 12 threads
+  and 4 minutes; beside the route's own session it ran out of memory in
+  the third attempt, so it was run again alone and now runs in a process
+  of its own. From the fifth attempt on, violations that release 1.0's
+  database has as well (808 in the same check) were left out. The first
+  route's attempts released 45, 57, 156, 189, 203 and 217 nets, and the
+  violations at the ECO went from 136 to 60, 48 and 38. Those left were
+  mostly between nets that the router had just routed and reported clean
+  (corner spacing, end-of-line keep-out), which releasing cannot fix, so
+  the loop was stopped by hand after the fifth attempt. ``make`` builds
+  attempt 7 again (d5f2d99), and ``eco/held_route.py`` is in the history at
+  565214b.
 
 The database of attempt 7
 -------------------------
@@ -270,14 +325,19 @@ Open, and what was not run
 
 - Hold at FF (+1.7 ps against +4.7) and rerouted nets (1,017 against 1,000)
   stand in ``signoff/pending``. Attempt 5 shows that the rules kept on in
-  the route leave +6.0 ps of hold; the next attempt keeps them on with
-  attempt 7's clock leaf choice. That was not run.
+  the route leave +6.0 ps of hold; attempt 7's clock leaf choice with the
+  rules kept on was not run. Attempt 8 shows that a held route keeps the
+  count at 733, and that it needs the router to keep its corner and
+  end-of-line spacing to the held wires. Blockages around the held shapes
+  near the patch, sized by those rules, were not tried.
 - The clean-clone ``make signoff SIGNOFF_ARGS=--record`` of one commit,
   which rebuilds release 1.0 and then the ECO, was not run, nor
   ``signoff run signoff/iosm_eco1.toml --release``.
-- The claim that hysteresis 0 leaves every port as in release 1.0 rests on
-  the rule reducing to release 1.0's and on all twelve runs of the patched
-  testbench; no formal comparison of the two designs was run.
+- That hysteresis 0 leaves every port as in release 1.0 is proved for
+  ``csr`` and ``tsense_ctrl`` by k-induction (``make eco1-formal``, 35 s,
+  ``HYST0 PASS``; ``run.sh --bad`` fails on a mutant and on free
+  hysteresis writes, ``tests/formal/hyst0/README.rst``). The top level and
+  the crossing between the two modules are outside the proof.
 - Chain 7 is 1,016 flops long against 976 or 977 for the others; moving
   flops between chains would rewire nets that the ECO leaves alone.
 

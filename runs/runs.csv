@@ -35,3 +35,5 @@ ECO 1.1 attempt 2,ECO routed,29.8,0,3.5,,,,"c95f387 with endpoint hold buffers a
 ECO 1.1 attempt 4,ECO routed,28.3,0,1.0,,,,"cells on sites clear of kept wires, rules off in the route: 327 cells added, route 12 min 58 s; signoff --only: 23 slew pins over, hold and nets_rerouted 862 (runs/24_eco1.rst)"
 ECO 1.1 attempt 5,ECO routed,30.3,0,6.0,,0,7145,"d7dee3b with a last hold stage: 409 cells added, routes 33 and 29 min; signoff FAIL on clocks (clock pin slew 77.5 ps at TT) and nets_rerouted 1,253 (runs/24_eco1.rst)"
 ECO 1.1 attempt 7,ECO routed,25.5,0,1.7,,0,7147,"0335da2 rules off in both routes, clock leaf by nearest driver: 429 cells added, routes 12 and 11 min; signoff 28 passed, goals fail: hold_slack_ns +1.7 ps, nets_rerouted 1,017, both in signoff/pending; own checks 0 of 6 failed; readback PASS (runs/24_eco1.rst)"
+ECO 1.1 attempt 8,ECO routed,25.2,0,0.9,,34,7149,"41dd72f each route with every other net held as a special net (eco/held_route.py): 458 cells added, routes 16 and 6 min, nets_rerouted 733; signoff FAIL on lvs (24 shorts), routing, drc and hold +0.9 ps, from held wires over new flops' M2 and the router's missing corner spacing to special shapes (runs/24_eco1.rst)"
+ECO 1.1 attempt 9,ECO first route,,,,,,,"565214b held nets over new cells released ahead and drt::check_drc after each route: five attempts released up to 217 nets, violations at the ECO 136 to 38, stopped by hand; make builds attempt 7 again from d5f2d99 (runs/24_eco1.rst)"

@@ -138,8 +138,15 @@ the router, which draws 273 of the 274 clock nets that carry the tree's
 non-default rule anew in every route of the patch, so that clock latency
 moves at endpoints the ECO did not touch; 429 of the rerouted nets are the
 patch's own new nets. Attempt 5 (d7dee3b), which kept the rules on in the
-route, reached +6.0 ps of hold but missed the clock pin slew limit. The one clean-clone
-`make signoff` that rebuilds release 1.0 and then the ECO has not been run.
+route, reached +6.0 ps of hold but missed the clock pin slew limit.
+Attempts 8 and 9 (41dd72f, 565214b) routed the patch with every other net
+held as a special net: the count fell to 733, but the router kept no
+spacing to the held wires, so that database failed LVS, routing and DRC,
+and releasing the nets in those violations did not converge in five
+attempts. `make` builds attempt 7's stages again (d5f2d99). The one
+clean-clone `make signoff` that rebuilds release 1.0 and then the ECO has
+not been run. That hysteresis 0 leaves `csr` and `tsense_ctrl` as in
+release 1.0 is proved by k-induction (`make eco1-formal`).
 
 | Target | Goal | Release 1.0 | Release 1.1 (0335da2, attempt 7) | Status |
 | --- | --- | --- | --- | --- |
@@ -160,6 +167,7 @@ route, reached +6.0 ps of hold but missed the clock pin slew limit. The one clea
 | Cells | about 50,000 | 46,088 at synthesis, 52,484 placed | 46,070 at synthesis, 52,899 placed | met |
 | Own checks | `doc/checks.rst` | 0 of 6 failed | 0 of 6 failed: scan 8 chains of 976 to 1,016 flops, idle 7.9%, SLVT 6.2%, utilization 52.8%, `core_clk` skew 139 ps at SS, sensor input hold +20 ps | met |
 | Four-state run, gating check | no unknown control output, gating rules | pass | pass on the patched RTL | met |
+| Zero hysteresis against release 1.0 | `csr` and `tsense_ctrl` equal release 1.0's with hysteresis 0 | | `HYST0 PASS` by k-induction (`make eco1-formal`, 35 s); `--bad` fails on a mutant | met |
 | Abstract pins | equal to release 1.0's | | 1,557 of 1,557 equal (`eco/lef_pins.py`) | met |
 | Hand-off views | built and read back | `readback: PASS` | `readback: PASS, 0 problems` (`make eco1-readback`) | met |
 
