@@ -214,8 +214,13 @@ What each attempt showed:
   violations at the ECO went from 136 to 60, 48 and 38. Those left were
   mostly between nets that the router had just routed and reported clean
   (corner spacing, end-of-line keep-out), which releasing cannot fix, so
-  the loop was stopped by hand after the fifth attempt. ``make`` builds
-  attempt 7 again (d5f2d99), and ``eco/held_route.py`` is in the history at
+  the loop was stopped by hand after the fifth attempt. A probe from that
+  state, not committed, counted only the violations with a held net in
+  them. Its sixth to ninth attempts found 11, 9, 2 and 4 such violations
+  and released 8, 9, 2 and 4 more nets (240 in all), each route taking
+  9 minutes and each check 4, so it was stopped too, with the first route
+  still not clean and the last hold stage not run. ``make`` builds attempt
+  7 again (d5f2d99), and ``eco/held_route.py`` is in the history at
   565214b.
 
 The database of attempt 7
