@@ -29,6 +29,11 @@ the change and ``eco/eco1.mk`` builds it.
    * - ``sites.py``
      - the sites for the new cells: free sites near each target with the
        fewest kept M2 and M3 wires and V1 and V2 vias over them
+   * - ``restore_wires.py``
+     - release 1.0's wire record back on each net whose routing statements
+       in the DEF, shapes and pins equal release 1.0's: the router writes the
+       tree's clock nets out again unchanged but, with their rules off for
+       the route, without the rule in the record
    * - ``rerouted.py``
      - the release 1.0 nets whose wires the ECO changed, the patch's and
        those that the router moved, by name (``eco1_rerouted.txt``)
@@ -64,9 +69,14 @@ The steps, each restartable from the file that the one before it leaves in
        (``5_2_eco1.odb``); a net whose pin stops the router (DRT-1231) loses
        its wires too and the route starts again
    * - ``eco1-hold``
-     - the extraction of the routed patch in a session of its own, then
-       ``flow/eco1_hold.tcl``: one buffer in front of each endpoint still
-       under the hold margin, and a route of only their nets
-       (``5_route.odb``), and the list of rerouted nets
+     - hold rounds (``ECO1_HOLD_ROUNDS``, one), each the extraction of the
+       routed patch in a session of its own, then ``flow/eco1_hold.tcl``: one buffer in front
+       of each endpoint still under the hold margin, and a route of only
+       their nets, which keep three times each layer's spacing to other
+       wires (``5_3_eco1_hold_N.odb``, ``5_4_eco1_N.odb``), until a round
+       finds no endpoint under the margin; then
+       ``eco/restore_wires.py`` gives release 1.0's wire record back to each
+       net whose routing, shapes and pins the routes left as they were
+       (``5_route.odb``), and ``eco/rerouted.py`` lists the rerouted nets
    * - ``eco1-final``
      - the flow's final stage and GDS (``6_final.*``)

@@ -29,9 +29,11 @@ eco1-function: eco1-src
 eco1-formal: eco1-src
 	tests/formal/hyst0/run.sh rtl $(ECO1_SRC)/rtl build/formal_hyst0
 
-ECO1_RESULTS = $(IOSM_WORK)/results/asap7/iosm/eco1
+# ECO1_VARIANT=name runs the ECO's stages in a results folder of that name
+ECO1_VARIANT = eco1
+ECO1_RESULTS = $(IOSM_WORK)/results/asap7/iosm/$(ECO1_VARIANT)
 ECO1_THREADS = 12
-ECO1_FLOW = $(IOSM_FLOW) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) VERILOG_FILES="$(ECO1_RTL)"
+ECO1_FLOW = $(IOSM_FLOW) FLOW_VARIANT=$(ECO1_VARIANT) NUM_CORES=$(ECO1_THREADS) VERILOG_FILES="$(ECO1_RTL)"
 
 # Endpoints whose logic the patch changes, beside the new registers. No
 # tool tells these apart from the rest, since synthesis maps the whole
@@ -43,6 +45,12 @@ ECO1_CHANGED = reg:sensor_interface.temp_alarm:D $(foreach bit,16 17 18 19 20 21
 # +4.7 ps, and 6 ps left 1.3 ps for endpoints that it does not buffer, whose
 # nets the router may move.
 export IOSM_ECO1_HOLD_MARGIN = 6
+
+# Spacing of the hold rounds' nets, in multiples of the layer's spacing, on
+# the routing layers from the given level up (flow/eco1_hold.tcl); the
+# tree's own rule keeps twice the spacing.
+export IOSM_ECO1_HOLD_SPACING = 3
+export IOSM_ECO1_HOLD_SPACING_FROM = 4
 
 .PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-hold eco1-hold-route eco1-report eco1-final eco1-picture
 
@@ -73,7 +81,7 @@ define eco1_route
 	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(ECO1_RESULTS)/$(2)_pins.txt \
 	    $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(IOSM_WORK)/logs/asap7/iosm/eco1/$(2)_route_$$attempt.log | head -1); \
+	    $(IOSM_WORK)/logs/asap7/iosm/$(ECO1_VARIANT)/$(2)_route_$$attempt.log | head -1); \
 	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
 	  echo "$$pin" >> $(ECO1_RESULTS)/$(2)_pins.txt; \
 	done
@@ -83,23 +91,46 @@ eco1-route:
 	test -f $(ECO1_RESULTS)/5_1_eco1.odb || $(MAKE) -f Makefile eco1-place
 	$(call eco1_route,5_1_eco1,5_2_eco1)
 
-# last hold stage on the routed patch, its extraction in a session of its own
+# Hold rounds on the routed patch, each from its own extraction in a session
+# of its own: endpoints still under IOSM_ECO1_HOLD_MARGIN get a buffer, and
+# only the buffers' nets are routed (5_3_eco1_hold_N, then 5_4_eco1_N). A
+# round's route moves hold again at endpoints near its buffers (the new
+# wires couple into the clock nets beside them, and the router moves some
+# neighbouring nets), so the next round reads the result, up to
+# ECO1_HOLD_ROUNDS or until a round finds nothing to buffer. Last, every net
+# whose routing, shapes and pins equal release 1.0's takes release 1.0's
+# wire record back (eco/restore_wires.py): the router writes such nets out
+# again unchanged but in another record, the tree's clock nets without their
+# rule.
+# One round: its route left +5.04 ps of hold at FF in the flow's own
+# extraction, against the goal of +4.7 ps; a second round gave +5.97 ps for
+# 48 more nets and 25 more minutes (runs/24_eco1.rst, attempt 11).
+ECO1_HOLD_ROUNDS = 1
+
 eco1-hold:
 	test -f $(ECO1_RESULTS)/5_2_eco1.odb || $(MAKE) -f Makefile eco1-route
-	IOSM_REPORT_STAGE=5_2_eco1 $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_2_eco1_report
-	$(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_hold.tcl RUN_LOG_NAME_STEM=5_3_eco1_hold
-	if [ "$$(cat $(ECO1_RESULTS)/eco1_last_nets.txt)" = 0 ]; then \
-	  cp $(ECO1_RESULTS)/5_2_eco1.odb $(ECO1_RESULTS)/5_route.odb; \
-	  cp $(ECO1_RESULTS)/5_2_eco1.sdc $(ECO1_RESULTS)/5_route.sdc; \
-	else \
-	  $(MAKE) --no-print-directory -f Makefile eco1-hold-route; \
-	fi
+	stage=5_2_eco1; \
+	for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
+	  label=last; test $$round = 1 || label=last$$round; \
+	  IOSM_REPORT_STAGE=$$stage $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
+	    RUN_LOG_NAME_STEM=$${stage}_report || exit 1; \
+	  IOSM_ECO1_HOLD_IN=$$stage IOSM_ECO1_HOLD_OUT=5_3_eco1_hold_$$round IOSM_ECO1_HOLD_ROUND=$$round \
+	    $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_hold.tcl RUN_LOG_NAME_STEM=5_3_eco1_hold_$$round || exit 1; \
+	  test "$$(cat $(ECO1_RESULTS)/eco1_$${label}_nets.txt)" = 0 && break; \
+	  $(MAKE) --no-print-directory -f Makefile eco1-hold-route \
+	    ECO1_ROUTE_IN=5_3_eco1_hold_$$round ECO1_ROUTE_OUT=5_4_eco1_$$round || exit 1; \
+	  stage=5_4_eco1_$$round; \
+	done; \
+	echo "eco1-hold: $$stage is the routed ECO"; \
+	openroad -python -no_splash -exit eco/restore_wires.py $(IOSM_RESULTS)/5_route.odb \
+	  $(ECO1_RESULTS)/$$stage.odb $(ECO1_RESULTS)/5_route.odb || exit 1; \
+	cp $(ECO1_RESULTS)/$$stage.sdc $(ECO1_RESULTS)/5_route.sdc
 	openroad -python -no_splash -exit eco/rerouted.py $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.odb \
 	  $(ECO1_RESULTS) > $(ECO1_RESULTS)/eco1_rerouted.txt
 	head -3 $(ECO1_RESULTS)/eco1_rerouted.txt
 
 eco1-hold-route:
-	$(call eco1_route,5_3_eco1_hold,5_route)
+	$(call eco1_route,$(ECO1_ROUTE_IN),$(ECO1_ROUTE_OUT))
 
 eco1-report:
 	IOSM_REPORT_STAGE=5_route $(ECO1_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl RUN_LOG_NAME_STEM=5_4_eco1_report

@@ -42,20 +42,23 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1_route: $kept nets keep their wires"
-# The router draws every net with a non-default rule anew, kept wires or
-# not (273 of the 274 clock nets with the tree's rule on the ECO databases).
-# With the rules taken off for the route it drew the same nets anew, but
-# its first pass left a third fewer violations and the route took 13
-# instead of 33 minutes. The rules go back on after the route.
+# The router writes every net with a non-default rule out again, kept wires
+# or not (273 of the 274 clock nets with the tree's rule on the ECO
+# databases), with the same shapes but another record, which
+# eco/restore_wires.py takes back after the last route. With the rules
+# taken off for the route its first pass left a third fewer violations and
+# the route took 13 instead of 33 minutes. The rules go back on after the
+# route. The hold rounds' own rule (IOSM_HOLD_NDR, flow/eco1_hold.tcl) stays
+# on.
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
     dict set rules [$net getName] $rule
     $net setNonDefaultRule NULL
   }
 }
-puts "eco1_route: [dict size $rules] nets routed without their non-default rule"
+puts "eco1_route: [dict size $rules] clock nets routed without their non-default rule"
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(IOSM_ECO1_ROUTE_OUT)_drc.rpt -verbose 1
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
