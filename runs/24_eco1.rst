@@ -3,10 +3,13 @@ Release 1.1: the alarm hysteresis as an ECO
 
 Release 1.1 adds hysteresis to ``temp_alarm`` (``doc/spec.rst``, Thermal
 sensor) as a functional ECO on release 1.0's routed database, built by
-``eco/eco1.mk`` (``eco/README.rst``). This record gives the patch, the nine
-attempts at placing and routing it, the database of attempt 7, which
-``make`` builds, and the breakdown of release 1.0's ``core_clk`` skew. No
-attempt met every goal, and release 1.1 is not declared.
+``eco/eco1.mk`` (``eco/README.rst``). This record gives the patch, the
+eleven attempts at placing and routing it, the database of attempt 11, which
+``make`` builds, the database of attempt 7 before it, and the breakdown of
+release 1.0's ``core_clk`` skew. Attempt 11 gives ``SIGNOFF PASS iosm_eco1``
+with both of the ECO's goals met, in this checkout's build; the clean-clone
+run of one commit and ``--release`` have not been run on it, and release 1.1
+is not declared.
 
 Each attempt ran from a copy of release 1.0's ``5_route.odb`` (the database
 of the clean-clone run of 9fda2db, byte for byte release 1.0's) in a build
@@ -129,6 +132,23 @@ Attempts
        stopped by hand
      - 
      - 
+   * - 10
+     - as 7 to the first route; then hold rounds, each on its own
+       extraction, whose nets keep three times each layer's spacing on
+       every layer (``IOSM_HOLD_NDR``); last, release 1.0's wire record back
+       on the nets the routes left unchanged (``eco/restore_wires.py``)
+     - 
+     - first route as 7; round 1 1,102, 294, 210, 15, 2, 2, 0, 31 min;
+       round 2 801, 453, 419, 17, 3, 3, 0, 40 min; round 3 stopped
+     - 850 after round 1, 1,062 after round 2 (``eco/rerouted.py``)
+     - +3.7 ps after round 1, +5.3 ps after round 2 (flow)
+   * - 11 (b9b13c5)
+     - as 10, with the rounds' spacing rule on M4 and above only, and one
+       round
+     - 429
+     - first route as 7; round 1 608, 22, 4, 0; 19 min 43 s
+     - 748
+     - +5.1 ps
 
 What each attempt showed:
 
@@ -222,6 +242,173 @@ What each attempt showed:
   still not clean and the last hold stage not run. ``make`` builds attempt
   7 again (d5f2d99), and ``eco/held_route.py`` is in the history at
   565214b.
+- Probes on attempt 7's database, after attempt 9, read where the two
+  misses came from. The 273 clock nets with the tree's rule that each route
+  "moved" keep their shapes: compared by layer, rectangle and via (the
+  shapes of ``odb.dbWirePathItr``), 273 of the 274 have release 1.0's
+  shapes on ``5_2_eco1.odb`` and on ``6_final.odb``; only the wire record
+  differs, since the route writes them without their rule. Their
+  extraction is the same either way (+1.74 ps with the router's record
+  and +1.76 ps with release 1.0's at ``issue.sub_nlb[10]``, FF). The hold
+  miss is the last hold stage's own route: between ``5_2_eco1.odb`` and
+  ``5_route.odb`` the hold of the 185 ``issue`` endpoints under 12 ps fell
+  by a median of 2.04 ps and that of all 134 ``descriptors`` endpoints by
+  1.27 to 2.83 ps, and 76 endpoints went from 6 ps or more to under 6. One
+  buffered net, ``_12837_`` (the D net of ``issue.sub_command[186]``,
+  34.6 um in release 1.0 and 38.4 um after), was routed along
+  ``clknet_1_1__leaf_core_clk``, a trunk of the ``core_clk`` tree, whose
+  rule is off for the route, and added 1.8 fF to it (10.5 to 11.6 fF in
+  total): the capture clock of ``issue.sub_nlb[10]`` came 2.4 ps later. The
+  first route leaves 153 wire pairs between patch nets and clock nets with
+  the rule closer than the rule's spacing (110 signal nets, 69 clock nets),
+  and the last hold stage's route 25 more (16 signal nets, 17 clock nets).
+- Attempt 10 kept attempt 7's placement and first route (``5_1_eco1.odb``
+  and ``5_2_eco1.odb`` came out byte for byte attempt 7's) and changed the
+  hold stage: rounds, each on its own extraction, whose nets keep three
+  times each layer's spacing to every other wire, and at the end release
+  1.0's wire record back on every net that the routes left as it was. Its
+  first round left +3.71 ps (against +1.74 ps for attempt 7's stage) and 27
+  endpoints under 6 ps (against 77); the median hold change of the
+  ``issue`` endpoints was -0.23 ps and of the ``descriptors`` endpoints
+  -1.07 ps. But the wide spacing had the router move many neighbours:
+  850 nets counted after the first round and 1,062 after the second
+  (+5.25 ps), and the routes took 31 and 40 minutes. Its third round's
+  route was ended by the kernel's out-of-memory killer, when three routes
+  of about 28 GB each ran at once by a mistake in the queueing of runs; it
+  was not run again, since the count was already over the goal.
+- Attempt 11 keeps the rounds' rule on M4 and above only, where the tree's
+  trunks run (M4 and M5 hold 88% of their length in release 1.0), and the
+  layers' own spacing on M1 to M3. Its first round's route took 19 min
+  43 s, moved hold by no more than the flow's margin allowed (+5.04 ps
+  worst at FF after it, 24 endpoints under 6 ps), and the count was 746
+  after it. A second round (24 buffers, 48 nets, 22 min 50 s) gave +5.97 ps
+  and 794 nets, and its ``signoff`` run failed ``routing`` and ``drc`` on two
+  corner spacings (M2, 20 nm) between ``_05960_`` and ``_21273_`` and the new
+  flops ``sensor_interface.settings_receive.receive_data[24]`` and
+  ``[25]``: ``eco/restore_wires.py`` had given those two nets their old
+  record, whose shapes equal release 1.0's but which lacks the patch
+  rectangle that the router had added at the corner of each flop's pin.
+  ``dbWirePathItr`` does not return those rectangles, so the script now
+  compares each net's routing statements in the DEF as well, and leaves
+  both nets with the router's wires. ``make`` builds one round, since it
+  meets the goal and saves a route of 23 minutes and 48 nets.
+
+The database of attempt 11
+--------------------------
+
+``make eco1-place`` and ``make eco1-route`` in this checkout's build, from
+the same copy of release 1.0's ``5_route.odb`` as every attempt, with 12
+threads: ``5_1_eco1.odb`` and ``5_2_eco1.odb`` came out byte for byte those
+of attempt 7, and the first route took 15 min 43 s in the router (with
+timing probes beside it). The hold round ran in the results folder of a
+variant (``ECO1_VARIANT``) from a copy of that ``5_2_eco1.odb``: the
+extraction 1 min 30 s, the round's edits 1 min 51 s, its route 25 min 34 s
+(19 min 43 s in the router, the first 8 minutes of it beside two other
+routes). The round's result (``5_4_eco1_1.odb``) was then extracted again
+and given a second round, attempt 11's second round above; the record
+below is from the one-round database, which ``make`` builds with
+``ECO1_HOLD_ROUNDS`` = 1: the end of ``eco1-hold`` (``eco/restore_wires.py``
+and ``eco/rerouted.py``, run by hand with the recipe's commands on
+``5_4_eco1_1.odb``, 1 min), ``make eco1-final`` (4 min 12 s), then
+``signoff run signoff/iosm_eco1.toml -j 12 --record`` (17 min 54 s, beside
+``make eco1-views`` and the six own checks), ``make eco1-readback`` and
+``make eco1-picture``.
+
+.. code-block:: text
+
+   cones: 40 new registers, 11 changed endpoints, 219 cells copied, 66 leaf nets
+   eco1: 219 gates, 40 registers and 10 port buffers added
+   eco1: 14 gates removed
+   sites: 269 cells placed, 4 without a clear site beside them, 3960.0 kept wire crossings over them
+   eco1: new flops on 19 clock leaves
+   eco1: hold round 1, 92 endpoints under 6 ps, 92 buffered
+   eco1: 104 hold buffers
+   eco1: 535 nets to route
+   eco1_last: hold round 1, 56 endpoints under 6 ps, 56 buffered
+   eco1_last: 112 nets to route with IOSM_HOLD_NDR
+   eco1_route: 274 clock nets routed without their non-default rule
+   [INFO DRT-0199]   Number of violations = 608.   (then 22, 4, 0)
+   restore_wires: 273 nets as routed in release 1.0 take its wire record back, 295 nets keep the router's wires
+   rerouted: 305 nets of release 1.0 with other wires, 429 new nets, 14 nets removed
+   rerouted: 218 of the changed nets were routed by the ECO, 87 were moved by the router
+   SIGNOFF PASS iosm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own checks: 0 of 6 failed
+
+``signoff`` counts 748 rerouted nets: the 305 release 1.0 nets with other
+wires, the 429 new nets and the 14 removed ones. Of the 87 nets that the
+router moved, whose names are in ``eco1_rerouted.txt`` of the results
+folder, none is a clock net with the tree's rule. No route stopped on
+DRT-1231, so no net was routed afresh for a pin. The worst hold is at FF,
+``cutter.queue_command[0][179]`` to ``issue.sub_command[179]``, +5.07 ps in
+both modes; the flow's own extraction read +5.04 ps for the same database.
+
+.. list-table:: Release 1.0 against release 1.1 (attempt 11), from ``signoff`` and the own checks
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (attempt 11)
+   * - Setup WNS func SS / TT / FF
+     - +33.0 / +214.5 / +286.9 ps
+     - +27.9 / +213.2 / +285.6 ps
+   * - Setup WNS shift SS / TT / FF
+     - +642.0 / +790.8 / +874.3 ps
+     - +640.6 / +790.0 / +874.0 ps
+   * - Hold WNS func SS / TT / FF
+     - +10.2 / +6.1 / +1.4 ps
+     - +13.8 / +11.2 / +5.1 ps
+   * - Hold WNS shift SS / TT / FF
+     - +10.2 / +6.1 / +2.8 ps
+     - +13.8 / +11.2 / +5.1 ps
+   * - TNS, setup and hold
+     - 0
+     - 0
+   * - Port skew ``core_clk`` at SS, clock pin slew at TT
+     - 38.5 ps, 53.7 ps
+     - 39.5 ps, 55.5 ps
+   * - Cells added, removed, moved
+     - 
+     - 429, 14, 0
+   * - Nets rerouted
+     - 
+     - 748
+   * - DRC (stock markers not judged), LVS
+     - 0 (74,076), pass
+     - 0 (74,274), pass
+   * - Static IR drop VDD / VSS / VDDA
+     - 0.91 / 1.58 / 0.02%
+     - 0.91 / 1.58 / 0.02%
+   * - Power at TT (estimate)
+     - 65.4 mW
+     - 65.5 mW
+   * - Cells at synthesis, placed
+     - 46,088, 52,484
+     - 46,070, 52,899
+   * - Lines, branches, mutants (all, control)
+     - 99.0%, 97.0%, 93.3%, 100%
+     - 99.0%, 97.0%, 93.3%, 100%
+   * - Scan chains (own check)
+     - 976 to 977 flops
+     - 976 to 1,016 flops
+   * - Idle ratio, SLVT share, utilization (own checks)
+     - 7.9%, 6.1%, 52.7%
+     - 7.9%, 6.2%, 52.8%
+   * - ``core_clk`` skew SS / FF, ``ref_clk`` SS (own check)
+     - 135 / 77 ps, 42 ps
+     - 138 / 79 ps, 44 ps
+   * - Sensor pins, worst input hold (own check)
+     - +15 ps
+     - +20 ps
+   * - Die
+     - 35,805 um2
+     - 35,805 um2
+
+The abstract's 1,557 pins equal release 1.0's (``eco/lef_pins.py``:
+``lef_pins: PASS, all 1557 pins equal``), and ``make eco1-readback`` gave
+``readback: PASS, 0 problems``. The routed picture with the 429 new cells in
+red is ``runs/routed_eco1.png`` (``make eco1-picture`` on this database).
+The four-state run and the zero-hysteresis proof read the patched RTL, which
+this attempt did not change; they ran in the CI run of 57d2dd7.
 
 The database of attempt 7
 -------------------------
@@ -328,16 +515,23 @@ netlist anew.
 Open, and what was not run
 --------------------------
 
-- Hold at FF (+1.7 ps against +4.7) and rerouted nets (1,017 against 1,000)
-  stand in ``signoff/pending``. Attempt 5 shows that the rules kept on in
-  the route leave +6.0 ps of hold; attempt 7's clock leaf choice with the
-  rules kept on was not run. Attempt 8 shows that a held route keeps the
-  count at 733, and that it needs the router to keep its corner and
-  end-of-line spacing to the held wires. Blockages around the held shapes
-  near the patch, sized by those rules, were not tried.
 - The clean-clone ``make signoff SIGNOFF_ARGS=--record`` of one commit,
-  which rebuilds release 1.0 and then the ECO, was not run, nor
-  ``signoff run signoff/iosm_eco1.toml --release``.
+  which rebuilds release 1.0 and then the ECO, has not been run on attempt
+  11's scripts, nor ``signoff run signoff/iosm_eco1.toml --release``. The
+  figures above are from this checkout's build, whose release 1.0 database
+  is byte for byte that of the clean-clone run of 9fda2db, and whose first
+  ECO stages came out byte for byte as in attempt 7. With one hold round
+  the ECO's stages took about 57 minutes here.
+- The hold round was run once, on a copy of the first route's database in
+  a variant folder, and the end of ``eco1-hold`` by hand on its result;
+  ``make eco1-hold`` with ``ECO1_HOLD_ROUNDS`` = 1 has not been run from
+  ``5_2_eco1.odb`` in one go.
+- ``eco/restore_wires.py`` was seen to keep the router's wires on the two
+  nets whose DEF routing differs only by a patch rectangle; its own check
+  of each copy against release 1.0's record was not seen to fail on a bad
+  input.
+- Attempt 10's third round was killed, not finished (the count was over
+  the goal before it).
 - That hysteresis 0 leaves every port as in release 1.0 is proved for
   ``csr`` and ``tsense_ctrl`` by k-induction (``make eco1-formal``, 35 s,
   ``HYST0 PASS``; ``run.sh --bad`` fails on a mutant and on free

@@ -37,3 +37,5 @@ ECO 1.1 attempt 5,ECO routed,30.3,0,6.0,,0,7145,"d7dee3b with a last hold stage:
 ECO 1.1 attempt 7,ECO routed,25.5,0,1.7,,0,7147,"0335da2 rules off in both routes, clock leaf by nearest driver: 429 cells added, routes 12 and 11 min; signoff 28 passed, goals fail: hold_slack_ns +1.7 ps, nets_rerouted 1,017, both in signoff/pending; own checks 0 of 6 failed; readback PASS (runs/24_eco1.rst)"
 ECO 1.1 attempt 8,ECO routed,25.2,0,0.9,,34,7149,"41dd72f each route with every other net held as a special net (eco/held_route.py): 458 cells added, routes 16 and 6 min, nets_rerouted 733; signoff FAIL on lvs (24 shorts), routing, drc and hold +0.9 ps, from held wires over new flops' M2 and the router's missing corner spacing to special shapes (runs/24_eco1.rst)"
 ECO 1.1 attempt 9,ECO first route,,,,,,,"565214b held nets over new cells released ahead and drt::check_drc after each route: five attempts released up to 217 nets, violations at the ECO 136 to 38, stopped by hand; make builds attempt 7 again from d5f2d99 (runs/24_eco1.rst)"
+ECO 1.1 attempt 10,ECO hold rounds,,,5.3,,,,"uncommitted, as b9b13c5 with the rounds' spacing rule on every layer: flow's own extraction +3.7 ps after round 1 and +5.3 ps after round 2, nets counted by eco/rerouted.py 850 and 1,062, routes 31 and 40 min; round 3 killed by the out-of-memory killer (runs/24_eco1.rst)"
+ECO 1.1 attempt 11,ECO routed,27.9,0,5.1,,0,7147,"b9b13c5 one hold round, its nets at three times the spacing on M4 and above, release 1.0's wire record back on 273 unchanged nets: 429 cells added, 14 removed, 0 moved, nets_rerouted 748; signoff SIGNOFF PASS iosm_eco1, 29 passed; own checks 0 of 6 failed; readback PASS; this checkout's build, not a clean clone (runs/24_eco1.rst)"

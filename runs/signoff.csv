@@ -35,11 +35,11 @@ iosm_eco1,core_area_um2,34970
 iosm_eco1,die_area_um2,35804.9
 iosm_eco1,excepted_endpoints,9620
 iosm_eco1,exceptions,28
-iosm_eco1,hold_slack_ns,0.001736
+iosm_eco1,hold_slack_ns,0.005072
 iosm_eco1,max_delays_ns,13.176
 iosm_eco1,period_ns,1.176
-iosm_eco1,power_mw,65.4909
-iosm_eco1,setup_slack_ns,0.025528
+iosm_eco1,power_mw,65.4877
+iosm_eco1,setup_slack_ns,0.027899
 iosm_eco1,synth_cells,46070
 iosm_eco1,timed_endpoints,33967
-iosm_eco1,wire_length_um,429238
+iosm_eco1,wire_length_um,429263

@@ -128,53 +128,51 @@ release 1.0, a `[frozen]` table on release 1.0's final database (ports,
 pins, pin order, outline, placement and clock tree, with the 14 swept gates
 and the 40 new flops listed) and the ECO's own goals.
 
-Release 1.1 is not declared. The ECO's database of commit 0335da2
-(`runs/24_eco1.rst`, attempt 7, made in this checkout from a copy of release
-1.0's routed database, not yet from a clean clone) gives `SIGNOFF OPEN iosm_eco1 (not signed off): 28 passed; open: goals`. Every
-check of `signoff` passes on it but two of the ECO's goals, which stand in
-`signoff/pending` with their figures: hold reaches +1.7 ps at FF against
-+4.7 ps, and 1,017 nets are rerouted against at most 1,000. Both come from
-the router, which draws 273 of the 274 clock nets that carry the tree's
-non-default rule anew in every route of the patch, so that clock latency
-moves at endpoints the ECO did not touch; 429 of the rerouted nets are the
-patch's own new nets. Attempt 5 (d7dee3b), which kept the rules on in the
-route, reached +6.0 ps of hold but missed the clock pin slew limit.
-Attempts 8 and 9 (41dd72f, 565214b) routed the patch with every other net
-held as a special net: the count fell to 733, but the router kept no
-spacing to the held wires, so that database failed LVS, routing and DRC,
-and releasing the nets in those violations did not converge in five
-attempts. `make` builds attempt 7's stages again (d5f2d99). The one
-clean-clone `make signoff` that rebuilds release 1.0 and then the ECO has
-not been run. That hysteresis 0 leaves `csr` and `tsense_ctrl` as in
+Release 1.1 is not declared yet. The ECO's database of commit b9b13c5
+(`runs/24_eco1.rst`, attempt 11, made in this checkout's build from a copy
+of release 1.0's routed database, not yet from a clean clone) gives
+`SIGNOFF PASS iosm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
+with both of the ECO's goals met (hold +5.07 ps at FF against at least
++4.7 ps, 748 nets rerouted against at most 1,000), and the six own checks
+pass on it. Two changes to the ECO's hold stage got there. Its round now
+routes its nets at three times the layer's spacing on M4 and above, where
+the trunks of the clock tree run with their rule off for the route: in
+attempt 7 one buffered net ran along a `core_clk` trunk and moved hold by
+about 2 ps at endpoints the ECO did not touch. And `eco/restore_wires.py`
+gives release 1.0's wire record back to the 273 clock nets with the tree's
+rule that the router wrote out again unchanged, which `signoff` had counted
+as rerouted. Attempts 1 to 10, with their figures and causes, are in
+`runs/24_eco1.rst`. That hysteresis 0 leaves `csr` and `tsense_ctrl` as in
 release 1.0 is proved by k-induction (`make eco1-formal`).
 
-| Target | Goal | Release 1.0 | Release 1.1 (0335da2, attempt 7) | Status |
+| Target | Goal | Release 1.0 | Release 1.1 (b9b13c5, attempt 11) | Status |
 | --- | --- | --- | --- | --- |
-| Hold, worst of all modes and corners | at least +4.7 ps (ECO goal) | +1.4 ps | +1.7 ps at FF (`issue.sub_nlb[10]`) | missed, in `signoff/pending` |
-| Hold, `func` | no negative slack | SS +10.2, TT +6.1, FF +1.4 ps | SS +14.9 ps, TT +10.7 ps, FF +1.7 ps | met |
-| Hold, `shift` | no negative slack | SS +10.2, TT +6.1, FF +2.8 ps | SS +14.9 ps, TT +10.7 ps, FF +1.7 ps | met |
-| Setup, `func` | no negative slack | SS +33.0, TT +214.5, FF +286.9 ps | SS +25.5 ps, TT +212.1 ps, FF +285.3 ps | met |
-| Setup, `shift` | no negative slack | SS +642.0, TT +790.8, FF +874.3 ps | SS +640.5 ps, TT +789.9 ps, FF +873.9 ps | met |
+| Hold, worst of all modes and corners | at least +4.7 ps (ECO goal) | +1.4 ps | +5.07 ps at FF (`issue.sub_command[179]`) | met |
+| Hold, `func` | no negative slack | SS +10.2, TT +6.1, FF +1.4 ps | SS +13.8 ps, TT +11.2 ps, FF +5.1 ps | met |
+| Hold, `shift` | no negative slack | SS +10.2, TT +6.1, FF +2.8 ps | SS +13.8 ps, TT +11.2 ps, FF +5.1 ps | met |
+| Setup, `func` | no negative slack | SS +33.0, TT +214.5, FF +286.9 ps | SS +27.9 ps, TT +213.2 ps, FF +285.6 ps | met |
+| Setup, `shift` | no negative slack | SS +642.0, TT +790.8, FF +874.3 ps | SS +640.6 ps, TT +790.0 ps, FF +874.0 ps | met |
 | Cells moved | 0 (ECO goal) | | 0 | met |
 | Cells added, removed | | | 429 added (219 gates, 40 flops, 10 port buffers, 160 hold buffers), 14 removed | figures |
-| Nets rerouted | at most 1,000 (ECO goal) | | 1,017 | missed, in `signoff/pending` |
+| Nets rerouted | at most 1,000 (ECO goal) | | 748 (305 release 1.0 nets with other wires, 87 of them moved by the router; 429 new; 14 removed) | met |
 | Equivalence with the patched synthesis, RTL match | `signoff` | pass | pass | met |
 | Bench, coverage, mutants on the patched RTL | `signoff` | | PASS; lines 99.0%, branches 97.0%; 93.3% and 100.0% of the mutants caught (survivors 19 and 22 as in release 1.0) | met |
-| Clocks | port skew within 58.8 ps, clock pin slew 60 ps at TT | 38.5 ps, 53.7 ps | 39.8 ps, 55.5 ps | met |
-| 0, LVS | `signoff` | 0 (74,076 stock markers), pass | 0 (74,244 stock markers), pass | met |
-| Static 1.58 drop | 2% per rail | VSS 1.58% | 1.58% (worst rail) | met |
+| Clocks | port skew within 58.8 ps, clock pin slew 60 ps at TT | 38.5 ps, 53.7 ps | 39.5 ps, 55.5 ps | met |
+| DRC (stock markers not judged), LVS | `signoff` | 0 (74,076 stock markers), pass | 0 (74,274 stock markers), pass | met |
+| Static IR drop | 2% per rail | VDD 0.91%, VSS 1.58%, VDDA 0.02% | VDD 0.91%, VSS 1.58%, VDDA 0.02% | met |
 | Power at TT | figure | 65.4 mW | 65.5 mW (estimate) | figure only |
 | Cells | about 50,000 | 46,088 at synthesis, 52,484 placed | 46,070 at synthesis, 52,899 placed | met |
-| Own checks | `doc/checks.rst` | 0 of 6 failed | 0 of 6 failed: scan 8 chains of 976 to 1,016 flops, idle 7.9%, SLVT 6.2%, utilization 52.8%, `core_clk` skew 139 ps at SS, sensor input hold +20 ps | met |
-| Four-state run, gating check | no unknown control output, gating rules | pass | pass on the patched RTL | met |
+| Own checks | `doc/checks.rst` | 0 of 6 failed | 0 of 6 failed: scan 8 chains of 976 to 1,016 flops, idle 7.9%, SLVT 6.2%, utilization 52.8%, `core_clk` skew 138 ps at SS, sensor input hold +20 ps | met |
+| Four-state run, gating check | no unknown control output, gating rules | pass | pass on the patched RTL (CI run of 57d2dd7) | met |
 | Zero hysteresis against release 1.0 | `csr` and `tsense_ctrl` equal release 1.0's with hysteresis 0 | | `HYST0 PASS` by k-induction (`make eco1-formal`, 35 s); `--bad` fails on a mutant | met |
 | Abstract pins | equal to release 1.0's | | 1,557 of 1,557 equal (`eco/lef_pins.py`) | met |
 | Hand-off views | built and read back | `readback: PASS` | `readback: PASS, 0 problems` (`make eco1-readback`) | met |
 
-Open for release 1.1: the hold and rerouted-net goals, the clean-clone run of one
-commit with both sign-offs, and `signoff run signoff/iosm_eco1.toml
---release`. Chain 7 carries the 40 new flops, so the chains are 976 to
-1,016 flops long instead of 976 to 977.
+Open for release 1.1: the clean-clone `make signoff SIGNOFF_ARGS=--record`
+of one commit with both sign-offs and every own check, and then
+`signoff run signoff/iosm_eco1.toml --release` on that database. Chain 7
+carries the 40 new flops, so the chains are 976 to 1,016 flops long instead
+of 976 to 977.
 
 ## Documents
 
