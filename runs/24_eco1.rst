@@ -521,11 +521,14 @@ Open, and what was not run
   figures above are from this checkout's build, whose release 1.0 database
   is byte for byte that of the clean-clone run of 9fda2db, and whose first
   ECO stages came out byte for byte as in attempt 7. With one hold round
-  the ECO's stages took about 57 minutes here.
-- The hold round was run once, on a copy of the first route's database in
-  a variant folder, and the end of ``eco1-hold`` by hand on its result;
-  ``make eco1-hold`` with ``ECO1_HOLD_ROUNDS`` = 1 has not been run from
-  ``5_2_eco1.odb`` in one go.
+  the ECO's stages took about 57 minutes here. The CI run of 57d2dd7
+  (``.ci/run`` in a fresh clone, empty HOME) gave ``ci: 9 passed, 0 failed``
+  in 28 min 30 s.
+- The database above had the end of ``eco1-hold`` run by hand. After the
+  commit, ``make eco1-hold ECO1_VARIANT=eco1v`` from a copy of the same
+  ``5_2_eco1.odb`` ran the whole stage in one go (29 min 41 s) and gave a
+  ``5_4_eco1_1.odb``, a ``5_route.odb`` and lists of nets and cells byte for
+  byte those signed off here; ``signoff`` was not run on that copy.
 - ``eco/restore_wires.py`` was seen to keep the router's wires on the two
   nets whose DEF routing differs only by a patch rectangle; its own check
   of each copy against release 1.0's record was not seen to fail on a bad
