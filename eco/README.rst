@@ -34,6 +34,10 @@ the change and ``eco/eco1.mk`` builds it.
        in the DEF, shapes and pins equal release 1.0's: the router writes the
        tree's clock nets out again unchanged but, with their rules off for
        the route, without the rule in the record
+   * - ``restore_wires_bad.py``
+     - bad inputs for the two checks of ``restore_wires.py`` (a copy whose
+       record differs, a DEF without the nets), each of which must stop it,
+       beside an unchanged control run (``make eco1-restore-bad``)
    * - ``rerouted.py``
      - the release 1.0 nets whose wires the ECO changed, the patch's and
        those that the router moved, by name (``eco1_rerouted.txt``)

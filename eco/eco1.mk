@@ -52,7 +52,7 @@ export IOSM_ECO1_HOLD_MARGIN = 6
 export IOSM_ECO1_HOLD_SPACING = 3
 export IOSM_ECO1_HOLD_SPACING_FROM = 4
 
-.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-hold eco1-hold-route eco1-report eco1-final eco1-picture
+.PHONY: eco1-synth eco1-cones eco1-place eco1-route eco1-hold eco1-hold-route eco1-restore-bad eco1-report eco1-final eco1-picture
 
 eco1-synth: eco1-src
 	$(ECO1_FLOW) synth
@@ -128,6 +128,12 @@ eco1-hold:
 	openroad -python -no_splash -exit eco/rerouted.py $(IOSM_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.odb \
 	  $(ECO1_RESULTS) > $(ECO1_RESULTS)/eco1_rerouted.txt
 	head -3 $(ECO1_RESULTS)/eco1_rerouted.txt
+
+# the checks of eco/restore_wires.py on bad inputs, from the stage's own
+# inputs; the databases it writes go to a folder of its own
+eco1-restore-bad:
+	openroad -python -no_splash -exit eco/restore_wires_bad.py $(IOSM_RESULTS)/5_route.odb \
+	  $(ECO1_RESULTS)/5_4_eco1_$(ECO1_HOLD_ROUNDS).odb $(IOSM_WORK)/restore_wires_bad
 
 eco1-hold-route:
 	$(call eco1_route,$(ECO1_ROUTE_IN),$(ECO1_ROUTE_OUT))

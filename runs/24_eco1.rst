@@ -530,9 +530,16 @@ Open, and what was not run
   ``5_4_eco1_1.odb``, a ``5_route.odb`` and lists of nets and cells byte for
   byte those signed off here; ``signoff`` was not run on that copy.
 - ``eco/restore_wires.py`` was seen to keep the router's wires on the two
-  nets whose DEF routing differs only by a patch rectangle; its own check
-  of each copy against release 1.0's record was not seen to fail on a bad
-  input.
+  nets whose DEF routing differs only by a patch rectangle. Its two own
+  checks were seen to fail on bad inputs by ``make eco1-restore-bad``
+  (``eco/restore_wires_bad.py``, 51 s), run on this checkout's
+  ``base/5_route.odb`` and attempt 11's ``5_4_eco1_1.odb``. The control
+  run, with nothing changed, restored 273 nets and wrote a database byte
+  for byte the signed-off ``5_route.odb``. With ``dbWire.append`` writing
+  the record twice, it stopped with ``the copy of delaynet_111_core_clk
+  differs from release 1.0's record``. With the routed DEF read back
+  without nets, it stopped with ``_00020_ is missing from the DEF``. Both
+  returned 1.
 - Attempt 10's third round was killed, not finished (the count was over
   the goal before it).
 - That hysteresis 0 leaves every port as in release 1.0 is proved for
