@@ -51,6 +51,33 @@ flop of their own clock whose successor has the same clock, so no lockup
 latch is added. Chain 7 grows from 976 to 1,016 flops; the other seven keep
 976 or 977.
 
+The new test on release 1.0's RTL
+---------------------------------
+
+The hysteresis cases sit in the ``test=config`` run of the patched
+testbench (``eco/tb.patch``). To see that they fail without the change,
+the twelve runs of the patched testbench were built on release 1.0's
+``rtl/`` with the gating check's script,
+``THREADS=2 tb/clock_gating.sh OUT rtl build/eco1/src/tb`` (3 min 28 s).
+Eleven runs gave ``BENCH PASS``; ``test=config`` stopped in its sixth
+sub-test, the hysteresis one:
+
+.. code-block:: text
+
+   BENCH ERROR  11218000 cycle 9539: register 0x024 reads 000002aa, expected 015502aa (mask ffffffff)
+   BENCH ERROR  11637000 cycle 9895: temp_alarm dropped with the code at or above threshold minus hysteresis
+   BENCH ERROR  12180000 cycle 10357: temp_alarm 0 before code below threshold minus hysteresis, expected 1
+   BENCH ERROR  14680000 cycle 12482: temp_alarm 0 before threshold raised 21 above the code, expected 1
+   BENCH ERROR  15650000 cycle 13307: temp_alarm 0 before hysteresis lowered to 9 with the code 10 below the threshold, expected 1
+   ...
+   BENCH FAIL: 25 errors, stopping
+   clock_gating: FAIL, 1 of 12 runs
+
+Release 1.0's register drops the written field ``[25:16]``, and its alarm
+falls as soon as the code is below the threshold. On the patched RTL, the
+same twelve runs pass (``make eco1-clock-gating``, and the bench of
+``signoff/iosm_eco1.toml``).
+
 Attempts
 --------
 
