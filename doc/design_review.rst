@@ -233,7 +233,8 @@ alarm hysteresis of release 1.1, made as an ECO (``eco/README.rst``).
        it, and ``fabric_rst_n`` does through the disabled sensor. With
        hysteresis 0 the rule reduces to release 1.0's.
      - ``test=config`` of the patched testbench (``eco/tb.patch``), which
-       fails on release 1.0's RTL; ``tests/formal/hyst0/`` (with hysteresis
+       fails on release 1.0's RTL (``runs/24_eco1.rst``, The new test on
+       release 1.0's RTL); ``tests/formal/hyst0/`` (with hysteresis
        0, ``csr`` and ``tsense_ctrl`` equal release 1.0's by k-induction);
        ``signoff/iosm_eco1.toml`` (bench,
        mutants, equivalence of the ECO netlist with the patched synthesis)
