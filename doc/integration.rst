@@ -289,6 +289,11 @@ two-instance top. For the DPU top:
   and hold buffers. Hold inside the block must be checked flat again with
   the release 1.1 views (see Hold at the ports).
 
+The release 1.1 views come from the clean-clone run of 38cc3a4
+(``runs/25_release_run.rst``), whose ECO database is byte for byte that
+of ``runs/24_eco1.rst``, attempt 11; ``make eco1-readback`` gave
+``readback: PASS, 0 problems`` on them in that run's clone.
+
 Timing model
 ------------
 

@@ -8,8 +8,8 @@ eleven attempts at placing and routing it, the database of attempt 11, which
 ``make`` builds, the database of attempt 7 before it, and the breakdown of
 release 1.0's ``core_clk`` skew. Attempt 11 gives ``SIGNOFF PASS iosm_eco1``
 with both of the ECO's goals met, in this checkout's build; the clean-clone
-run of one commit and ``--release`` have not been run on it, and release 1.1
-is not declared.
+run of 38cc3a4 later rebuilt it byte for byte and signed it off
+(``runs/25_release_run.rst``), and release 1.1 is declared on that run.
 
 Each attempt ran from a copy of release 1.0's ``5_route.odb`` (the database
 of the clean-clone run of 9fda2db, byte for byte release 1.0's) in a build
@@ -542,10 +542,11 @@ netlist anew.
 Open, and what was not run
 --------------------------
 
-- The clean-clone ``make signoff SIGNOFF_ARGS=--record`` of one commit,
-  which rebuilds release 1.0 and then the ECO, has not been run on attempt
-  11's scripts, nor ``signoff run signoff/iosm_eco1.toml --release``. The
-  figures above are from this checkout's build, whose release 1.0 database
+- The clean-clone ``make signoff SIGNOFF_ARGS=--record`` of 38cc3a4 has
+  since rebuilt release 1.0 and this ECO database byte for byte, with both
+  sign-offs, every own check and ``--release`` passing
+  (``runs/25_release_run.rst``). The figures above are from this
+  checkout's build, whose release 1.0 database
   is byte for byte that of the clean-clone run of 9fda2db, and whose first
   ECO stages came out byte for byte as in attempt 7. With one hold round
   the ECO's stages took about 57 minutes here. The CI run of 57d2dd7

@@ -39,3 +39,5 @@ ECO 1.1 attempt 8,ECO routed,25.2,0,0.9,,34,7149,"41dd72f each route with every 
 ECO 1.1 attempt 9,ECO first route,,,,,,,"565214b held nets over new cells released ahead and drt::check_drc after each route: five attempts released up to 217 nets, violations at the ECO 136 to 38, stopped by hand; make builds attempt 7 again from d5f2d99 (runs/24_eco1.rst)"
 ECO 1.1 attempt 10,ECO hold rounds,,,5.3,,,,"uncommitted, as b9b13c5 with the rounds' spacing rule on every layer: flow's own extraction +3.7 ps after round 1 and +5.3 ps after round 2, nets counted by eco/rerouted.py 850 and 1,062, routes 31 and 40 min; round 3 killed by the out-of-memory killer (runs/24_eco1.rst)"
 ECO 1.1 attempt 11,ECO routed,27.9,0,5.1,,0,7147,"b9b13c5 one hold round, its nets at three times the spacing on M4 and above, release 1.0's wire record back on 273 unchanged nets: 429 cells added, 14 removed, 0 moved, nets_rerouted 748; signoff SIGNOFF PASS iosm_eco1, 29 passed; own checks 0 of 6 failed; readback PASS; this checkout's build, not a clean clone (runs/24_eco1.rst)"
+release run of 38cc3a4 (release 1.0),signed off,33.0,0,1.4,0,0,7101,"38cc3a4 clean clone, make signoff SIGNOFF_ARGS=--record in one piece (5 h 18 min): 5_route.odb and 6_final.odb byte for byte release 1.0's; SIGNOFF PASS iosm, 27 passed; own checks 0 of 6 failed (runs/25_release_run.rst)"
+release run of 38cc3a4 (release 1.1),signed off,27.9,0,5.1,0,0,7147,"38cc3a4 same run: ECO in 39 min, database byte for byte attempt 11's; 429 cells added, 14 removed, 0 moved, nets_rerouted 748; SIGNOFF PASS iosm_eco1, 28 passed (lock not applicable in the clone); own checks 0 of 6 failed; readback PASS; --release SIGNOFF PASS, 29 passed (runs/25_release_run.rst)"

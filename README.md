@@ -28,6 +28,11 @@ testbench, flow settings and database as they are: they add release 1.1
 `signoff/iosm_common.toml`, and let the four-state run and the gating check
 take their source folders as arguments.
 
+Release 1.1, hysteresis on the over-temperature alarm as an ECO on release
+1.0's routed database, is declared on the clean-clone run of 38cc3a4
+(`runs/25_release_run.rst`), which rebuilt release 1.0 byte for byte once
+more and signed off both databases (below).
+
 The RTL was frozen at commit 0902ff2, and two RTL changes were made since
 under the freeze rule (`doc/spec.rst`, RTL freeze).
 
@@ -128,13 +133,21 @@ release 1.0, a `[frozen]` table on release 1.0's final database (ports,
 pins, pin order, outline, placement and clock tree, with the 14 swept gates
 and the 40 new flops listed) and the ECO's own goals.
 
-Release 1.1 is not declared yet. The ECO's database of commit b9b13c5
-(`runs/24_eco1.rst`, attempt 11, made in this checkout's build from a copy
-of release 1.0's routed database, not yet from a clean clone) gives
-`SIGNOFF PASS iosm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
-with both of the ECO's goals met (hold +5.07 ps at FF against at least
-+4.7 ps, 748 nets rerouted against at most 1,000), and the six own checks
-pass on it. Two changes to the ECO's hold stage got there. Its round now
+Release 1.1 is declared on commit 38cc3a4. One `make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of it, in one piece (5 h 18 min),
+rebuilt release 1.0 and gave `SIGNOFF PASS iosm: 27 passed`, then built the
+ECO on that database in 39 min and gave `SIGNOFF PASS iosm_eco1: 28 passed;
+not applicable: lock, antenna, rebuilt, levels, faults, record` (the clone
+has no lock beside it to compare; in this checkout `signoff lock` gives
+`LOCK PASS`, 0 of 27 locked files changed). The six own checks passed on
+both databases (0 of 6 failed each), and so did the four-state run, the
+zero-hysteresis proof and the abstract pins. After it, `signoff run
+signoff/iosm_eco1.toml --release` on the same database gave
+`SIGNOFF PASS iosm_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` (13 min 43 s). Both ECO goals are met (hold +5.07 ps at FF against at
+least +4.7 ps, 748 nets rerouted against at most 1,000). The ECO database
+is byte for byte that of attempt 11 (`runs/24_eco1.rst`), and every figure
+of both sign-offs equals that of the runs in this checkout's build but for
+the bench's run time (`runs/25_release_run.rst`). Two changes to the ECO's hold stage got there. Its round now
 routes its nets at three times the layer's spacing on M4 and above, where
 the trunks of the clock tree run with their rule off for the route: in
 attempt 7 one buffered net ran along a `core_clk` trunk and moved hold by
@@ -145,7 +158,7 @@ as rerouted. Attempts 1 to 10, with their figures and causes, are in
 `runs/24_eco1.rst`. That hysteresis 0 leaves `csr` and `tsense_ctrl` as in
 release 1.0 is proved by k-induction (`make eco1-formal`).
 
-| Target | Goal | Release 1.0 | Release 1.1 (b9b13c5, attempt 11) | Status |
+| Target | Goal | Release 1.0 | Release 1.1 (clean-clone run of 38cc3a4) | Status |
 | --- | --- | --- | --- | --- |
 | Hold, worst of all modes and corners | at least +4.7 ps (ECO goal) | +1.4 ps | +5.07 ps at FF (`issue.sub_command[179]`) | met |
 | Hold, `func` | no negative slack | SS +10.2, TT +6.1, FF +1.4 ps | SS +13.8 ps, TT +11.2 ps, FF +5.1 ps | met |
@@ -163,16 +176,20 @@ release 1.0 is proved by k-induction (`make eco1-formal`).
 | Power at TT | figure | 65.4 mW | 65.5 mW (estimate) | figure only |
 | Cells | about 50,000 | 46,088 at synthesis, 52,484 placed | 46,070 at synthesis, 52,899 placed | met |
 | Own checks | `doc/checks.rst` | 0 of 6 failed | 0 of 6 failed: scan 8 chains of 976 to 1,016 flops, idle 7.9%, SLVT 6.2%, utilization 52.8%, `core_clk` skew 138 ps at SS, sensor input hold +20 ps | met |
-| Four-state run, gating check | no unknown control output, gating rules | pass | pass on the patched RTL (CI run of 57d2dd7) | met |
-| Zero hysteresis against release 1.0 | `csr` and `tsense_ctrl` equal release 1.0's with hysteresis 0 | | `HYST0 PASS` by k-induction (`make eco1-formal`, 35 s); `--bad` fails on a mutant | met |
+| Four-state run, gating check | no unknown control output, gating rules | pass | `XPROP PASS` on the patched RTL (this run); gating check pass (CI run of 57d2dd7) | met |
+| Zero hysteresis against release 1.0 | `csr` and `tsense_ctrl` equal release 1.0's with hysteresis 0 | | `HYST0 PASS` by k-induction (`make eco1-formal` in this run, 25 s); `--bad` fails on a mutant | met |
 | Abstract pins | equal to release 1.0's | | 1,557 of 1,557 equal (`eco/lef_pins.py`) | met |
-| Hand-off views | built and read back | `readback: PASS` | `readback: PASS, 0 problems` (`make eco1-readback`) | met |
+| Hand-off views | built and read back | `readback: PASS` | `readback: PASS, 0 problems` (`make eco1-readback` in the clone of this run) | met |
 
-Open for release 1.1: the clean-clone `make signoff SIGNOFF_ARGS=--record`
-of one commit with both sign-offs and every own check, and then
-`signoff run signoff/iosm_eco1.toml --release` on that database. Chain 7
+Closed for release 1.1: both sign-offs from one clean-clone run, the own
+checks on both databases, `--release` on the ECO database, the read-back
+of its views and the ECO's two goals. Open, and weaknesses: chain 7
 carries the 40 new flops, so the chains are 976 to 1,016 flops long instead
-of 976 to 977.
+of 976 to 977; the zero-hysteresis proof covers `csr` and `tsense_ctrl`
+one at a time, not the top level nor the crossing between them as one
+design; the two clock-gate mutants of release 1.0 still survive in
+`signoff` (caught by `make clock-gating`); and the hold figures rest on the
+SRAMs' typical-only views, so they are estimates, as in release 1.0.
 
 ## Documents
 
