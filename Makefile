@@ -10,6 +10,7 @@ all: views eco1-views
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include flow/r12.mk
 
 # testbench, coverage and mutants on the RTL
 function:

@@ -1,0 +1,98 @@
+# Release 1.2: release 1.1's RTL implemented again, in a results folder of its own
+
+R12_VARIANT = r12
+R12_RESULTS = $(IOSM_WORK)/results/asap7/iosm/$(R12_VARIANT)
+R12_LOGS = $(IOSM_WORK)/logs/asap7/iosm/$(R12_VARIANT)
+R12_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/r12/config.mk WORK_HOME=$(IOSM_WORK) FLOW_VARIANT=$(R12_VARIANT) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*" VERILOG_FILES="$(ECO1_RTL)"
+
+.PHONY: r12-synth r12-place r12-cts r12-groute
+
+r12-synth: eco1-src
+	$(R12_FLOW) synth
+
+r12-place: r12-synth
+	$(R12_FLOW) do-floorplan do-place
+
+r12-cts:
+	test -f $(R12_RESULTS)/3_place.odb || $(MAKE) -f Makefile r12-place
+	$(R12_FLOW) do-cts
+
+r12-groute:
+	test -f $(R12_RESULTS)/4_cts.odb || $(MAKE) -f Makefile r12-cts
+	$(R12_FLOW) do-grt
+
+# Routing of a stage's nets ($(1) into $(2)), with the route of the release
+# 1.1 ECO (flow/eco1_route.tcl): only nets without wires are routed, and a
+# pin that the router cannot reach (DRT-1231) has its net routed afresh in
+# the next of up to five attempts.
+define r12_route
+	rm -f $(R12_RESULTS)/$(2)_pins.txt
+	touch $(R12_RESULTS)/$(2)_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(R12_RESULTS)/$(2)_pins.txt \
+	    $(R12_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
+	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(R12_LOGS)/$(2)_route_$$attempt.log | head -1); \
+	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
+	  echo "$$pin" >> $(R12_RESULTS)/$(2)_pins.txt; \
+	done
+endef
+
+# Hold margin of the routed rounds, in ps
+R12_HOLD_MARGIN = 6
+R12_HOLD_ROUNDS = 2
+
+.PHONY: r12-route r12-hold r12-final
+
+# detailed route and fill
+r12-route:
+	test -f $(R12_RESULTS)/5_1_grt.odb || $(MAKE) -f Makefile r12-groute
+	$(R12_FLOW) do-5_2_route do-5_3_fillcell
+
+# Hold rounds, each from its own extraction: endpoints under the margin get
+# a buffer and only their nets are routed (5_4_r12_hold_N, then 5_5_r12_N),
+# until a round finds nothing or R12_HOLD_ROUNDS have run.
+r12-hold:
+	test -f $(R12_RESULTS)/5_3_fillcell.odb || $(MAKE) -f Makefile r12-route
+	cp $(R12_RESULTS)/5_1_grt.sdc $(R12_RESULTS)/5_3_fillcell.sdc
+	stage=5_3_fillcell; \
+	for round in $$(seq 1 $(R12_HOLD_ROUNDS)); do \
+	  label=r12; test $$round = 1 || label=r12_$$round; \
+	  IOSM_REPORT_STAGE=$$stage $(R12_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
+	    RUN_LOG_NAME_STEM=$${stage}_report || exit 1; \
+	  IOSM_R12_HOLD_IN=$$stage IOSM_R12_HOLD_OUT=5_4_r12_hold_$$round IOSM_R12_HOLD_ROUND=$$round \
+	  IOSM_R12_HOLD_MARGIN=$(R12_HOLD_MARGIN) \
+	    $(R12_FLOW) run RUN_SCRIPT=flow/r12/hold_round.tcl RUN_LOG_NAME_STEM=5_4_r12_hold_$$round || exit 1; \
+	  test "$$(cat $(R12_RESULTS)/$${label}_nets.txt)" = 0 && break; \
+	  $(MAKE) --no-print-directory -f Makefile r12-hold-route \
+	    R12_ROUTE_IN=5_4_r12_hold_$$round R12_ROUTE_OUT=5_5_r12_$$round || exit 1; \
+	  stage=5_5_r12_$$round; \
+	done; \
+	echo "r12-hold: $$stage is the routed database"; \
+	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_route.odb; \
+	cp $(R12_RESULTS)/$$stage.sdc $(R12_RESULTS)/5_route.sdc
+
+r12-hold-route:
+	$(call r12_route,$(R12_ROUTE_IN),$(R12_ROUTE_OUT))
+
+r12-final:
+	test -f $(R12_RESULTS)/5_route.odb || $(MAKE) -f Makefile r12-hold
+	$(R12_FLOW) do-finish do-gds
+	IOSM_ECO_ODB=$(R12_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl
+
+# picture of the core_clk tree and its clock gates
+TREE_ODB ?= $(R12_RESULTS)/6_final.odb
+TREE_PNG ?= runs/tree_r12.png
+TREE_JSON ?= $(IOSM_WORK)/tree_picture.json
+
+.PHONY: r12-tree-picture
+
+r12-tree-picture:
+	openroad -python -no_splash -exit flow/tree_picture.py $(TREE_ODB) $(TREE_JSON)
+	klayout -zz -r flow/tree_picture.py -rd tree=$(TREE_JSON) -rd png=$(TREE_PNG)
+
+# any steps of the flow, for trials on copies: make r12-steps R12_VARIANT=name R12_STEPS="do-cts"
+r12-steps:
+	$(R12_FLOW) $(R12_STEPS)
