@@ -3,7 +3,7 @@
 SIGNOFF = signoff run signoff/iosm.toml
 PLACED = build/flow/results/asap7/iosm/base/ci_placed.odb
 
-.PHONY: all ci function early cases clock-gating xprop model views readback signoff eco1-views eco1-readback eco1-xprop
+.PHONY: all ci function early cases clock-gating xprop model views readback signoff signoff-1.1 eco1-views eco1-readback eco1-xprop
 
 all: views eco1-views
 
@@ -89,13 +89,25 @@ readback:
 $(FINAL).odb:
 	$(MAKE) -f Makefile final
 
-# Whole sign-off from the committed files: the flow to GDS, the views, the
-# signoff command and our own checks. Both judgements run, and the target
-# fails if either does.
+# Sign-off of the newest release, release 1.2, from the committed files:
+# its flow to GDS, the views, the signoff command, the own checks of
+# release 1.2, the four-state run of its RTL and its pins against release
+# 1.0's. Every step runs, and the target fails if any did.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: views eco1-views
+signoff: r12-views
+	status=0; \
+	signoff run signoff/iosm_r12.toml -j 12 --out build/signoff/iosm_r12 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -f Makefile own-checks-r12 CHECKS_FINAL=$(R12_RESULTS) CHECKS_DIR=build/checks_r12 || status=1; \
+	$(MAKE) --no-print-directory -f Makefile eco1-xprop || status=1; \
+	python3 eco/lef_pins.py eco/pins_r10.txt $(R12_VIEWS)/iosm.lef || status=1; \
+	exit $$status
+
+# Releases 1.0 and 1.1 as they were signed off: release 1.0's flow to GDS,
+# the ECO of release 1.1 on it, both sets of views, both judgements and
+# their own checks.
+signoff-1.1: views eco1-views
 	status=0; \
 	$(SIGNOFF) -j 12 --out build/signoff/iosm $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks || status=1; \

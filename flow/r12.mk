@@ -96,3 +96,16 @@ r12-tree-picture:
 # any steps of the flow, for trials on copies: make r12-steps R12_VARIANT=name R12_STEPS="do-cts"
 r12-steps:
 	$(R12_FLOW) $(R12_STEPS)
+
+# hand-off views of release 1.2, and their read-back at a top of two instances
+R12_VIEWS = build/views_r12
+
+.PHONY: r12-views r12-readback
+
+r12-views:
+	test -f $(R12_RESULTS)/6_final.odb || $(MAKE) -f Makefile r12-final
+	$(MAKE) --no-print-directory -f Makefile views FINAL_DIR=$(R12_RESULTS) VIEWS=$(R12_VIEWS)
+
+r12-readback:
+	test -f $(R12_VIEWS)/iosm.lef || $(MAKE) -f Makefile r12-views
+	$(MAKE) --no-print-directory -f Makefile readback VIEWS=$(R12_VIEWS) READBACK=build/readback_r12

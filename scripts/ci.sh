@@ -28,6 +28,7 @@ step eco1-function make --no-print-directory eco1-function
 step eco1-clock-gating make --no-print-directory eco1-clock-gating
 step eco1-xprop make --no-print-directory eco1-xprop
 step eco1-formal make --no-print-directory eco1-formal
+step r12-config signoff validate signoff/iosm_r12.toml
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
