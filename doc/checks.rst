@@ -3,8 +3,8 @@ Own sign-off checks
 
 The ``signoff`` command judges the block's function, timing, layout, power
 grid and rule decks. A few targets of the specification lie outside what it
-measures, so ``make signoff`` also runs six short scripts of our own on the
-final database. They live in ``scripts/`` and run from the repository root
+measures, so the sign-off targets also run six short scripts of our own on
+the final database. They live in ``scripts/`` and run from the repository root
 through ``scripts/checks.mk``:
 
 .. code-block:: text
@@ -64,6 +64,13 @@ placement estimates and marks every result as an estimate.
      - no negative slack, with checks of 0.4 ns and 0.15 ns at the inputs
      - the placed database and an earlier clock-tree database, where enable
        and trim missed hold by up to 103 ps at FF
+   * - ``cell_classes.py`` (release 1.2)
+     - standard cells by class (spare cells, hold buffers, clock tree,
+       flops, repair buffers, logic) with their area, and their power from
+       the per-instance power table of ``signoff`` (``--power``)
+     - the cell, hold buffer and spare cell limits of release 1.2, given as
+       options (figures only without them)
+     - see `Release 1.2`_
    * - ``eco/lef_pins.py`` (release 1.1)
      - the pin sections of release 1.1's LEF abstract against release 1.0's
      - every pin equal in direction, use, layer and shapes
@@ -76,11 +83,12 @@ placement estimates and marks every result as an estimate.
        ``csr`` with hysteresis writes left free, both fail with a
        counterexample
 
-For release 1.1, ``make signoff`` runs the six scripts again on the ECO's
-database (``CHECKS_FINAL`` set to ``build/flow/results/asap7/iosm/eco1``,
-results in ``build/checks_eco1/``), then the four-state run on the patched
-RTL, the zero-hysteresis proof and ``eco/lef_pins.py`` on the two
-abstracts.
+``make signoff-1.1`` runs the six scripts on release 1.0's database, then
+again on the ECO's database of release 1.1 (``CHECKS_FINAL`` set to
+``build/flow/results/asap7/iosm/eco1``, results in ``build/checks_eco1/``),
+then the four-state run on the patched RTL, the zero-hysteresis proof and
+``eco/lef_pins.py`` on the two abstracts. Release 1.2 has a list of its own,
+with three more checks and tighter limits (`Release 1.2`_).
 
 Scan shift
 ----------
@@ -172,13 +180,176 @@ The check runs on the RTL only. On a netlist the gates from synthesis are
 parent-context SRAM gate's enable or ``SE`` stuck at 1 (12 of 12 runs each,
 ``runs/18_mutants.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 implements release 1.1's RTL again from synthesis, in the flow
+variant ``r12`` (``flow/r12/config.mk``, results in
+``build/flow/results/asap7/iosm/r12/``). Its list is ``own-checks-r12`` in
+``scripts/checks.mk``. The commands of that list (``R12_NAME_COMMAND``) give
+the release's limits as options, so the list of releases 1.0 and 1.1 and the
+scripts' defaults stay as they were signed off. ``make signoff`` runs the
+list on the final database of release 1.2, with results in
+``build/checks_r12/``. By hand it runs like this:
+
+.. code-block:: text
+
+   make -f scripts/checks.mk own-checks-r12 \
+       CHECKS_FINAL=build/flow/results/asap7/iosm/r12 CHECKS_DIR=build/checks_r12
+
+``CHECKS_FINAL`` names the results folder. ``CHECKS_ODB``, ``CHECKS_NETLIST``,
+``CHECKS_SPEF`` and ``CHECKS_CHAINS`` default to ``6_final.odb``,
+``6_final.v``, ``6_final.spef`` and ``scan_chains.json`` in it, and each can be
+set alone. Before routing, for example, the list runs on ``4_cts.odb`` with
+``CHECKS_SPEF=placement`` and a netlist written from that database by
+``write_verilog``. Every check leaves ``NAME.txt`` and ``NAME.log`` in
+``CHECKS_DIR`` as in the other list, and the last line gives the number of
+the nine checks that failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - ``scan_shift_sim``
+     - every chain shifts and matches the chain list, and every scan flop is
+       on a chain
+     - as release 1.0, on the ECO's netlist
+     - as release 1.0, and the chains differ in length by at most one flop
+       (``--max-spread 1``)
+   * - ``power_ratio``
+     - below 15%
+     - below 15%
+     - below 15%
+   * - ``vt_share``
+     - at most 32% SLVT
+     - at most 32% SLVT
+     - at most 32% SLVT
+   * - ``utilization``
+     - 50% to 56%
+     - 50% to 56%
+     - 50% to 56%
+   * - ``clock_report``
+     - every tree built and propagated (figures only)
+     - as release 1.0
+     - as release 1.0, and ``core_clk`` skew at SS at most 60 ps over every
+       sink, SRAM clock pins included (``--max-skew core_clk:SS:60``)
+   * - ``sensor_pins``
+     - no negative slack
+     - no negative slack
+     - no negative slack
+   * - ``placed_cells``
+     - not checked
+     - not checked
+     - at most 50,000 standard cells, without spare cells, taps, fill and
+       decap (``cell_classes.py --max-cells 50000``)
+   * - ``hold_buffers``
+     - not checked
+     - not checked
+     - at most 2,500 hold buffers (``cell_classes.py --max-hold-buffers
+       2500``)
+   * - ``spare_cells``
+     - not checked
+     - not checked
+     - spare cells 0.8% to 1.5% of the other standard cells, every one placed,
+       with every input tied, no load on an output and no pin on a scan chain
+       (``cell_classes.py --spare-percent 0.8:1.5``)
+   * - ``eco/lef_pins.py``, zero-hysteresis proof
+     - not checked
+     - every pin equal to release 1.0's, both proofs pass
+     - no proof, and ``make signoff`` compares the pins of release 1.2's
+       abstract with release 1.0's outside the list
+
+``cell_classes.py`` reads the database alone and puts every instance in one
+class. The names are matched in full, so a cell that merely contains
+``hold`` or ``spare`` in its name stays with the design's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - Counted by
+   * - spare cells
+     - ``spare_<group>_<kind>``, placed by ``flow/r12/spares.tcl`` in groups
+       of ten (``spare_13_nand2``, ``spare_25_flop``, ``spare_8_tie``)
+     - ``spare_cells`` only
+   * - hold buffers
+     - ``hold<N>`` from the flow's ``repair_timing``, ``r12_hold<N>`` and
+       ``r12_<round>_hold<N>`` from the routed hold rounds of release 1.2
+       (``flow/r12/hold_round.tcl``), and ``hold_eco<N>``, ``eco1_hold<N>``
+       and ``eco1_last_hold<N>`` of releases 1.0 and 1.1
+     - ``hold_buffers`` and ``placed_cells``
+   * - clock tree, flops and latches, repair and port buffers, logic
+     - every other standard cell (``clkbuf_*``, ``ICGx1``, scan flops,
+       ``place<N>``, ``input<N>``, cells from synthesis)
+     - ``placed_cells``
+   * - taps, fill and decap
+     - LEF class ``CORE WELLTAP`` and ``CORE SPACER``, as in ``vt_share.py``
+     - none
+   * - SRAMs and the sensor
+     - block cells
+     - none
+
+The spare share is taken over the design's standard cells without the spares,
+which is the count that ``placed_cells`` limits. The placed database of the
+first release 1.2 run held 420 spare cells in 42 groups, 0.93% of 45,244
+cells.
+
+Each new check and limit was seen to fail on a bad input and to pass on the
+same input without the fault. The placed database below is that of the first
+``r12`` run. The clock-tree databases are trials of the release 1.2 flow, and
+their skews rest on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that it was seen to fail on
+     - Result
+   * - ``placed_cells``
+     - a copy of the placed database with 4,757 buffers added (50,001 cells),
+       and a clock-tree trial with 3,796 hold buffers (51,116 cells)
+     - FAIL at 50,001 and 51,116. With 4,756 buffers added (50,000 cells) it
+       passes.
+   * - ``hold_buffers``
+     - a copy of the placed database with 2,501 buffers named
+       ``r12_hold<N>``, and the clock-tree trial with 3,796 ``hold<N>``
+     - FAIL at 2,501 and 3,796. It passes at 2,500 and on a trial with
+       1,078.
+   * - ``spare_cells``
+     - the placed database with its 420 spares removed, the synthesized
+       database, and a copy of the placed database with ``spare_0_nand2/A``
+       disconnected
+     - FAIL at 0% twice, and on ``1 input not tied (spare_0_nand2/A)``
+   * - ``scan_shift_sim --max-spread 1``
+     - the netlist written from the placed database with one flop moved from
+       chain 0 to chain 1 in both the netlist and the chain list (981 to 983
+       flops)
+     - FAIL on a spread of 2. Without the option the same netlist passes,
+       so the chains shift and match their list.
+   * - ``clock_report --max-skew core_clk:SS:60``
+     - the clock-tree trial above (115 ps) and one at 63 ps, and the placed
+       database, which has no tree
+     - FAIL. A trial at 55 ps passes.
+
+The whole list also ran on clock-tree databases before routing, with
+placement estimates and a netlist written from each database. The trial with
+1,078 hold buffers passed all nine checks. The clock-tree database of the
+``r12`` run failed one of nine, because its ``core_clk`` skew at SS is 72 ps
+(latest sink ``issue.sub_command[186]``). Its other figures were 48,010 cells,
+1,310 hold buffers and 490 spare cells (1.02%). No routed database of release
+1.2 exists yet, so no check has run on its ``6_final.v`` or ``6_final.spef``.
+
 Results
 -------
 
 Figures of the release database (``runs/21_release_run.rst``), all through
-``own-checks`` in ``make signoff`` on its ``6_final``. The clean-clone run
-of 9fda2db, which rebuilt that database byte for byte, gave the same
-figures (``runs/23_release_run.rst``).
+``own-checks`` in ``make signoff`` (now ``make signoff-1.1``) on its
+``6_final``. The clean-clone run of 9fda2db, which rebuilt that database byte
+for byte, gave the same figures (``runs/23_release_run.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -118,6 +118,9 @@ def summary(clock, corner, data, macros):
                  f"skew {max(arrivals) - min(arrivals):.0f} ps")
     if on_macros:
         line += f"; macro pins {min(on_macros):.0f} to {max(on_macros):.0f} ps"
+    if arrivals:
+        latest = max((sink for sink in data["sinks"] if abs(sink[1]) < 1e6), key=lambda sink: sink[1])
+        line += f"; latest sink {latest[2]} ({latest[0]})"
     if problem:
         line += f"; {problem}"
     return line, problem
@@ -153,10 +156,24 @@ def main():
                         help="parasitics, or 'placement' for estimates before routing")
     parser.add_argument("--breakdown", action="store_true",
                         help="split the core_clk skew between SRAM pins and flops below and clear of clock gates")
+    parser.add_argument("--max-skew", action="append", default=[], metavar="CLOCK:CORNER:PS",
+                        help="skew limit of one clock at one corner over all its sinks, SRAM pins included")
     parser.add_argument("--corner", help=argparse.SUPPRESS)
     args = parser.parse_args()
     if args.corner:
         return session(args)
+
+    limits = {}
+    for text in args.max_skew:
+        fields = text.split(":")
+        try:
+            if len(fields) != 3 or fields[0] not in CLOCKS or fields[1] not in CORNERS:
+                raise ValueError
+            limits[(fields[0], fields[1])] = float(fields[2])
+        except ValueError:
+            print(f"clock_report: FAIL, could not run: --max-skew {text} is not CLOCK:CORNER:PS "
+                  f"with a clock of {', '.join(CLOCKS)} and a corner of {', '.join(CORNERS)}")
+            return 1
 
     try:
         for path in [args.odb] + ([] if args.spef == "placement" else [args.spef]):
@@ -176,7 +193,10 @@ def main():
                 problems.append(f"{clock} {corner} {problem}")
                 continue
             arrivals = [a for _, a, _, _ in results[corner][clock]["sinks"]]
-            skews.append(f"{clock} {corner} {max(arrivals) - min(arrivals):.0f}")
+            skew = max(arrivals) - min(arrivals)
+            skews.append(f"{clock} {corner} {skew:.0f}")
+            if skew > limits.get((clock, corner), skew):
+                problems.append(f"{clock} {corner} skew {skew:.1f} ps over {limits[(clock, corner)]:g} ps")
     if args.breakdown:
         for corner in CORNERS:
             if "sinks" in results[corner]["core_clk"]:
@@ -185,7 +205,8 @@ def main():
     if problems:
         print(f"clock_report: FAIL{estimate}, {'; '.join(problems)}")
         return 1
-    print(f"clock_report: PASS{estimate}, skew in ps {', '.join(skews)}")
+    limited = "".join(f"; limit {clock} {corner} {picoseconds:g}" for (clock, corner), picoseconds in limits.items())
+    print(f"clock_report: PASS{estimate}, skew in ps {', '.join(skews)}{limited}")
     return 0
 
 

@@ -176,6 +176,8 @@ def main():
                         help="chain list of the stitching step, or none")
     parser.add_argument("--work", default="build/checks/scan_shift_sim")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-spread", type=int, metavar="N",
+                        help="also fail when the longest and shortest chains differ by more than N flops")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -235,15 +237,23 @@ def main():
     if stitched != scan_flops:
         problems.append(f"{len(scan_flops - stitched)} of {len(scan_flops)} scan flops are on no chain")
 
+    lengths = [len(c["flops"]) for c in chains]
+    spread = ""
+    if args.max_spread is not None:
+        traced = [len(c["flops"]) for c in chains if not c["broken"]]
+        if traced and max(traced) - min(traced) > args.max_spread:
+            problems.append(f"chains of {min(traced)} to {max(traced)} flops differ by {max(traced) - min(traced)} "
+                            f"(limit {args.max_spread})")
+        spread = f", spread {max(lengths) - min(lengths)} (limit {args.max_spread})"
+
     if args.chains != "none":
         problems += listed_differences(chains, args.chains)
 
-    lengths = [len(c["flops"]) for c in chains]
     if problems:
         print(f"scan_shift_sim: FAIL, {'; '.join(problems[:4])}")
         return 1
     print(f"scan_shift_sim: PASS, {CHAINS} chains of {min(lengths)} to {max(lengths)} flops "
-          f"({sum(lengths)} in all) shift {COMPARED_BITS} bits each")
+          f"({sum(lengths)} in all) shift {COMPARED_BITS} bits each{spread}")
     return 0
 
 
