@@ -13,8 +13,11 @@ export POST_GLOBAL_PLACE_TCL = flow/r12/post_global_place.tcl
 # height) are split first (flow/r12/gate_split.tcl).
 export PRE_CTS_TCL = flow/r12/gate_split.tcl
 export IOSM_GATE_SPAN = 80
+# With BUFx8 and BUFx12 in the list the builder takes them for most of the
+# tree; BUFx4 and BUFx6f alone drew 1.2 mW less in the tree's buffers at TT
+# on the same placement, for 50 ps more insertion (runs/26_r12_respin.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 export POST_CTS_TCL = flow/r12/post_cts.tcl
 export IOSM_TREE_WINDOW = 40
 
