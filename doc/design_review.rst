@@ -9,7 +9,10 @@ the first review, rows C1 to C6 from a second one, and row M1 from the Murphi
 message model. Rows L1 to L6 come from reading the signed-off third-pass
 layout and its records; their fixes are in the flow, the sensor view or the
 testbench rather than the specification's architecture. Row E1 covers the
-alarm hysteresis of release 1.1, made as an ECO (``eco/README.rst``).
+alarm hysteresis of release 1.1, made as an ECO (``eco/README.rst``). Rows
+S1 to S5 come from reading release 1.1's signed-off database for the
+respin of release 1.2 (``runs/26_r12_respin.rst``); their fixes are in the
+release 1.2 flow (``flow/r12/``).
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +241,56 @@ alarm hysteresis of release 1.1, made as an ECO (``eco/README.rst``).
        0, ``csr`` and ``tsense_ctrl`` equal release 1.0's by k-induction);
        ``signoff/iosm_eco1.toml`` (bench,
        mutants, equivalence of the ECO netlist with the patched synthesis)
+   * - S1
+     - ``core_clk`` skew is 138 ps at SS in release 1.1, 11.7% of the period.
+       The latest sinks lie behind the tree builder's delay buffers, which
+       pad the shallow gated branches and overshoot, and inside the branches
+       of the queue and table gates, whose registers spread over up to
+       200 um.
+     - medium
+     - No dummy loads; clock gates split into copies that each drive the
+       registers of at most 80 um of span; after the tree, padding taken out
+       and late branches lifted where no sink falls under the earliest one,
+       back to the round with the least skew (``flow/r12/tree_trim.tcl``).
+     - tree trials t0 to p5 and the routed attempts in
+       ``runs/26_r12_respin.rst``; ``clock_report.py --max-skew
+       core_clk:SS:60`` in ``own-checks-r12``
+   * - S2
+     - The port registers are pulled into their window by the post-tree
+       balancing hook, and hold repair places about 5,100 buffers, a tenth
+       of the placed cells: at the input ports and SRAM inputs, where the
+       derate on the unshared clock path grows with the insertion delay.
+     - medium
+     - Insertion lowered by the split gates; no port balance hook; delay
+       cells for hold repair after the tree, so that one cell replaces a
+       chain of ``BUFx2``; scan chains reordered along the tree.
+     - tree trials t3, t4 and t6, and the routed attempts in
+       ``runs/26_r12_respin.rst``; ``cell_classes.py --max-hold-buffers
+       2500`` in ``own-checks-r12``; ``signoff`` clocks (port window)
+   * - S3
+     - Both routed stages after the detailed route route every signal wire
+       again, about an hour each, and a re-route moved hold at an endpoint
+       that no stage touched by 13 ps.
+     - medium
+     - Release 1.2's hold rounds after the detailed route buffer only the
+       endpoints under their margin and route only those buffers' nets
+       (``flow/r12/hold_round.tcl`` with the route of release 1.1's ECO).
+     - the routed attempts in ``runs/26_r12_respin.rst``
+   * - S4
+     - Scan chain 7 carries the 40 flops that release 1.1 added, 1,016 flops
+       against 976 to 977 in the other chains.
+     - low
+     - Release 1.2 stitches all 8 chains from its own netlist after
+       placement, and reorders each along the built tree with lockup
+       latches where a chain changes clock (``flow/r12/scan_order.tcl``).
+     - ``scan_shift_sim.py --max-spread 1`` in ``own-checks-r12``; the
+       routed attempts in ``runs/26_r12_respin.rst``
+   * - S5
+     - The layout has no spare cells, so no later fix can be metal-only.
+     - low
+     - Groups of ten spare cells (NAND2, NOR2, inverter, buffer, AOI21,
+       OAI21, AO22, XOR2, a flop and a tie cell) spread over the core
+       outside the macros' halos and the sensor's, inputs tied, outputs
+       open, not on a chain (``flow/r12/spares.tcl``).
+     - ``cell_classes.py --spare-percent 0.8:1.5`` in ``own-checks-r12``;
+       the routed attempts in ``runs/26_r12_respin.rst``

@@ -213,11 +213,12 @@ platform, Yosys with `read_slang`, SymbiYosys with Z3 (Debian package
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run, and the same function checks, gating check and four-state run on release 1.1's patched RTL, with its zero-hysteresis proof |
+| `make ci` | the landing checks (the test command): bench, coverage and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the RTL clock-gating check and the four-state run, and the same function checks, gating check and four-state run on release 1.1's patched RTL, with its zero-hysteresis proof, and `signoff validate` on release 1.2's configuration |
 | `make clock-gating` | the gating rules on the RTL, with watchers bound into the SRAM models and gate cells |
 | `make function` | `signoff` on lock, design, bench, coverage and mutants |
 | `make` | the flow to GDS and the hand-off views in `build/views/` (GDS, LEF abstract, netlist, SPEF, SDC, and a Liberty timing model per corner, each written in its own session from the SDC without `set_driving_cell`) |
-| `make signoff` | `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst` on release 1.0, then `signoff run signoff/iosm_eco1.toml`, the same own checks, the four-state run, the zero-hysteresis proof and the abstract pin compare on release 1.1; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` for both |
+| `make signoff` | release 1.2 alone: its flow to GDS (`make r12-final`), its views in `build/views_r12/`, the whole `signoff run signoff/iosm_r12.toml`, the own checks of release 1.2 (`own-checks-r12`), the four-state run of its RTL and its abstract pins against release 1.0's list (`eco/pins_r10.txt`); `SIGNOFF_ARGS=--record` writes its figures to `runs/signoff.csv` |
+| `make signoff-1.1` | releases 1.0 and 1.1 as they were signed off: `make`, then the whole `signoff run signoff/iosm.toml` and the own checks of `doc/checks.rst` on release 1.0, then `signoff run signoff/iosm_eco1.toml`, the same own checks, the four-state run, the zero-hysteresis proof and the abstract pin compare on release 1.1; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` for both |
 | `make readback` | the views read at a top of two instances: abstract pins against the GDS, each timing model with its SDC, the model against flat timing |
 | `make -f flow/flow.mk synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | the flow, each stage restarting from the saved one before it |
 | `make -f flow/flow.mk eco` | the routed ECO (`flow/eco.tcl`), which `route` runs before the name-only stage `flow/eco_names.tcl`; it refuses a database that already holds it |
@@ -231,5 +232,9 @@ platform, Yosys with `read_slang`, SymbiYosys with Z3 (Debian package
 | `make eco1-final` | the release 1.1 ECO on release 1.0's routed database, through its stages in `eco/README.rst`, to its `6_final` |
 | `make eco1-views`, `make eco1-readback` | release 1.1's views in `build/views_eco1/`, and their read-back at the two-instance top |
 | `make eco1-picture` | `runs/routed_eco1.png`, the ECO's routed database with its new cells in red |
+| `make r12-final` | release 1.2's flow (`flow/r12.mk`, variant `r12`), from the patched RTL to its `6_final`; `r12-place`, `r12-cts`, `r12-groute`, `r12-route` and `r12-hold` stop after their stage |
+| `make r12-views`, `make r12-readback` | release 1.2's views in `build/views_r12/`, and their read-back at the two-instance top |
+| `make r12-tree-picture` | `runs/tree_r12.png`, the `core_clk` tree of release 1.2 with its clock gates |
+| `make -f scripts/checks.mk own-checks-r12 CHECKS_FINAL=build/flow/results/asap7/iosm/r12 CHECKS_DIR=build/checks_r12` | the own checks of release 1.2 with their limits (`doc/checks.rst`) |
 
 Build results go to `build/`, which is not committed.
