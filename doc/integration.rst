@@ -294,6 +294,38 @@ The release 1.1 views come from the clean-clone run of 38cc3a4
 of ``runs/24_eco1.rst``, attempt 11; ``make eco1-readback`` gave
 ``readback: PASS, 0 problems`` on them in that run's clone.
 
+Release 1.2
+-----------
+
+Release 1.2 implements release 1.1's function again from synthesis
+(``runs/26_r12_respin.rst``). ``make r12-views`` writes its views into
+``build/views_r12/``, with the same files and names as before, and ``make
+r12-readback`` reads them back at the two-instance top. It keeps the
+outline, the macro placement, the pin placement and the power grid, and
+``make signoff`` compares every pin section of its abstract with a list
+taken from release 1.0's abstract (``eco/pins_r10.txt``, written by
+``eco/lef_pins.py --list``). For the DPU top:
+
+- The netlist, SPEF and timing models are all new. The ``core_clk``
+  insertion delay is lower than in release 1.1, so the clock latency that
+  the models give, and that a top balances its own registers against,
+  changes with them. The boundary constraints still count the port budgets
+  from the mean register arrival.
+- Hold inside the block must be checked flat again with the release 1.2
+  views, as for release 1.1 (see Hold at the ports).
+- The block holds 49 groups of spare cells for metal-only fixes, each of a
+  ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI21x1``, ``OAI21x1``,
+  ``AO22x1``, ``XOR2x1``, a ``DFFHQNx1`` and a ``TIELOx1``, named
+  ``spare_<group>_<kind>`` (for example ``spare_12_nand2``). Every input of
+  a group, the flop's clock included, is tied to the net
+  ``spare_<group>_low`` from the group's own tie cell, and every output is
+  open. The groups lie on a grid of about 23 um over the core, outside the
+  macros' halos and a 4 um ring round the sensor, and no spare is on a
+  scan chain. A metal-only fix disconnects the pins it needs from the tie
+  net and wires them. The cells and their tie nets are ``dont_touch`` in
+  the database (the flop is not, since the tree builder refuses a
+  ``dont_touch`` flop). The abstract does not show them.
+
 Timing model
 ------------
 

@@ -109,3 +109,14 @@ r12-views:
 r12-readback:
 	test -f $(R12_VIEWS)/iosm.lef || $(MAKE) -f Makefile r12-views
 	$(MAKE) --no-print-directory -f Makefile readback VIEWS=$(R12_VIEWS) READBACK=build/readback_r12
+
+# picture of release 1.2's routed database, signal layers M3 to M7 over the cells
+ROUTED_ODB ?= $(R12_RESULTS)/6_final.odb
+ROUTED_PNG ?= runs/routed_r12.png
+
+.PHONY: r12-routed-picture
+
+r12-routed-picture:
+	echo 'read_db $(ROUTED_ODB); write_def $(IOSM_WORK)/r12_picture.def' > $(IOSM_WORK)/r12_write_def.tcl
+	openroad -no_splash -exit $(IOSM_WORK)/r12_write_def.tcl
+	klayout -zz -r flow/picture.py -rd layout=$(IOSM_WORK)/r12_picture.def -rd lefs="$(IOSM_LEFS)" -rd png=$(ROUTED_PNG) -rd wires=1

@@ -41,3 +41,7 @@ ECO 1.1 attempt 10,ECO hold rounds,,,5.3,,,,"uncommitted, as b9b13c5 with the ro
 ECO 1.1 attempt 11,ECO routed,27.9,0,5.1,,0,7147,"b9b13c5 one hold round, its nets at three times the spacing on M4 and above, release 1.0's wire record back on 273 unchanged nets: 429 cells added, 14 removed, 0 moved, nets_rerouted 748; signoff SIGNOFF PASS iosm_eco1, 29 passed; own checks 0 of 6 failed; readback PASS; this checkout's build, not a clean clone (runs/24_eco1.rst)"
 release run of 38cc3a4 (release 1.0),signed off,33.0,0,1.4,0,0,7101,"38cc3a4 clean clone, make signoff SIGNOFF_ARGS=--record in one piece (5 h 18 min): 5_route.odb and 6_final.odb byte for byte release 1.0's; SIGNOFF PASS iosm, 27 passed; own checks 0 of 6 failed (runs/25_release_run.rst)"
 release run of 38cc3a4 (release 1.1),signed off,27.9,0,5.1,0,0,7147,"38cc3a4 same run: ECO in 39 min, database byte for byte attempt 11's; 429 cells added, 14 removed, 0 moved, nets_rerouted 748; SIGNOFF PASS iosm_eco1, 28 passed (lock not applicable in the clone); own checks 0 of 6 failed; readback PASS; --release SIGNOFF PASS, 29 passed (runs/25_release_run.rst)"
+release 1.2 trial t0 (release 1.1's tree settings),clock tree,,,,,,,"6761197 tree stage on a copy of the first release 1.2 placement: core_clk 451 to 566 ps at SS (skew 115) at placement estimates; 3,796 hold buffers (runs/26_r12_respin.rst)"
+release 1.2 trial t6,clock tree,,,,,,,"6761197 gates split at 80 um, no dummy loads, trim with lifts, delay cells for hold: core_clk 384 to 425 ps at SS (skew 41) at placement estimates; 1,146 hold buffers (runs/26_r12_respin.rst)"
+release 1.2 attempt 1,global route,,,,0,,,"6761197 make r12-final from synthesis: core_clk 389 to 461 ps (skew 72) at placement estimates; 1,310 + 164 hold buffers; detailed route stopped by hand after 25 min for memory (runs/26_r12_respin.rst)"
+release 1.2 attempt 2,detailed route,-4.4,,-21.9,0,0,6862,"673e861 from attempt 1's placement, BUFx4 and BUFx6f tree: core_clk 399 to 524 ps at SS (skew 125) extracted, 50 ps at placement estimates; 49,035 cells without 490 spares, 2,085 hold buffers; stopped before its hold rounds; figures from the flow's extraction, not signoff (runs/26_r12_respin.rst)"

@@ -1,0 +1,336 @@
+Release 1.2: power and area respin
+==================================
+
+Release 1.2 implements release 1.1's function again, from synthesis to a
+database of its own: the same RTL and testbench (``rtl/`` with
+``eco/rtl.patch``, ``tb/`` with ``eco/tb.patch``), the same locked limits,
+the same outline, macros, pins and power grid. Its flow is the flow variant
+``r12`` (``flow/r12/config.mk``, ``flow/r12.mk``), whose settings include
+release 1.0's ``flow/config.mk`` and change only what this record gives a
+cause for. Its sign-off configuration is ``signoff/iosm_r12.toml``, and its
+own checks are the list ``own-checks-r12`` (``doc/checks.rst``).
+
+This record gives the reading of release 1.1's final database that set the
+plan, the plan, the trials at the tree stage, the routed attempts, and
+release 1.1 against release 1.2. Release 1.2 is not signed off: attempt 2
+was stopped after its detailed route, with its tree far over the skew goal
+(Routed attempts).
+
+Reading of release 1.1
+----------------------
+
+Not yet made: the figures of this section come from release 1.1's final
+database, which is being rebuilt from a clone of bd53ebd (the flow and
+sources of 38cc3a4 for both releases).
+
+Plan
+----
+
+The plan follows the causes in the reading, class by class.
+
+- Clock tree. The tree builder's dummy loads and its delay-buffer padding
+  are what make the padded branches the latest sinks, so the tree is built
+  without dummy loads and the padding is taken out after the tree wherever
+  no sink below it falls under the earliest sink. The gates whose registers
+  spread over up to 200 um are split into copies near their registers
+  before the tree. Late branches are sped up (padding out, a branch lifted
+  one level, a cell sized up); nothing is added to an early branch. The
+  tree's buffer sizes follow the power reading: ``BUFx8`` and ``BUFx12``
+  drew most of the tree's power, so the tree takes ``BUFx4`` and
+  ``BUFx6f``. No sink is given an intended latency, and the SRAM wrapper
+  gates, each with one SRAM sink, are moved beside their SRAM's clock pin.
+- Hold. The port balance hook goes, since the port registers lie within
+  the window once the skew is under 60 ps. The derate on unshared clock
+  paths falls with the insertion delay. The delay cells ``HB1xp67`` to
+  ``HB4xp67``, which the platform's ``*xp*`` pattern bars, are freed for
+  the hold repair after the tree only, so that one cell takes the place of
+  a chain of ``BUFx2`` at the ports and SRAM inputs. The 8 scan chains are
+  stitched from release 1.2's own netlist (981 or 982 flops each) and
+  reordered along the built tree, so that a hop changes leaf net rarely,
+  with lockup latches where a chain changes clock. After the detailed
+  route, hold rounds buffer only the endpoints under 6 ps, each from its
+  own extraction, and route only those buffers' nets, as release 1.1's ECO
+  does.
+- Power. Beside the clock network, the dummy loads, the port balance
+  buffers and the hold buffers go or shrink as above. Leakage is under 1%
+  of the standard cells' power at TT, so a threshold-voltage swap gains
+  nothing in the figure the goal reads, and the flow's power recovery
+  (``RECOVER_POWER``) stops on its own power report with two corners loaded
+  (STA-0103), so it was not used.
+- Spare cells. 49 groups of ten cells, about 1% of the standard cells,
+  placed after scan stitching on a grid over the core outside the macros'
+  halos and a 4 um ring round the sensor, inputs tied low by the group's
+  own tie cell, outputs open, ``dont_touch``, never on a chain.
+- The macro placement, outline, pins and power grid stay: the reading gave
+  no cause to move a macro.
+
+Trials at the tree stage
+------------------------
+
+Each trial ran the tree stage (``make r12-cts``) on a copy of a placed
+database, in a results folder of its own, and was judged at placement
+estimates at SS with ``scripts/clock_report.py --spef placement``, with the
+hold buffers counted in the database. The placed database of trials t0 to
+t8 and p2, p3 is that of the first release 1.2 placement (420 spare cells);
+t9 to t11, p4 and p5 use the placement of attempt 1 (490 spare cells, after
+the spare share went from 1.0% to 1.1% of the logic cells). Insertion and
+skew are for ``core_clk`` over all 7,409 sinks, SRAM clock pins included.
+
+.. list-table:: Tree trials (placement estimates at SS)
+   :header-rows: 1
+
+   * - Trial
+     - Tree settings
+     - ``core_clk`` insertion, ps (skew)
+     - Hold buffers after the tree
+   * - t0
+     - release 1.1's: dummy loads, delay-buffer padding, port balance hook
+     - 451 to 566, mean 515 (115); FF skew 62
+     - 3,796
+   * - t3
+     - no dummy loads, no port balance, trim of padding and sizes
+     - 458 to 521, mean 480 (63); FF 47
+     - 3,309
+   * - t1
+     - t3, and clock gates split at 80 um of span (``flow/r12/gate_split.tcl``)
+     - 384 to 439, mean 409 (55); FF 48
+     - 2,276
+   * - t2
+     - t1 with a span of 50 um
+     - 392 to 459 (68), from the trim's report
+     - not counted
+   * - t5
+     - t1 with a span of 110 um
+     - 441 to 510 (69), from the trim's report
+     - not counted
+   * - t4
+     - t1, and the delay cells ``HB1xp67`` to ``HB4xp67`` free for hold
+       repair after the tree
+     - as t1
+     - 1,078 (all ``HB4xp67``)
+   * - t6
+     - t4, and late branches lifted by one level in the trim
+     - 384 to 425 (41); FF 36
+     - 1,146
+   * - t7
+     - t6 with a trim window of 30 ps
+     - (38); FF 35; 272 cells sized up
+     - 1,162
+   * - p3
+     - t6 with sink clusters of 30 within 60 um
+     - the same tree as t6
+     - 
+   * - p2
+     - t6 with ``BUFx4`` and ``BUFx6f`` only
+     - 434 to 483 (49)
+     - 1,271
+   * - t9
+     - t6 on attempt 1's placement, with the trim of 673e861 (each round
+       logged, back to the round with the least skew)
+     - 389 to 440, mean 415 (50); FF 36
+     - 1,304
+   * - t10
+     - t9 with a trim window of 30 ps
+     - 388 to 438 (50)
+     - 
+   * - t11
+     - t9 with a span of 70 um
+     - 378 to 461 (83)
+     - 
+   * - p4
+     - t9 with ``BUFx4``, ``BUFx6f`` and ``BUFx8``
+     - 399 to 459 (60)
+     - 1,349
+   * - p5
+     - t9 with ``BUFx4`` and ``BUFx6f`` only (the settings of attempt 2)
+     - 446 to 496, mean 470 (50); FF 35
+     - 1,413
+
+The causes, trial by trial:
+
+- Release 1.1's settings on the new placement (t0) give the same picture as
+  the reading: the latest sinks sit behind the builder's delay buffers. With
+  no dummy loads and the padding taken out again where no sink falls under
+  the earliest one (t3), skew halves, but the branches under the queue and
+  table gates, which spread over up to 200 um, keep 40 to 58 ps inside one
+  gated branch.
+- Splitting those gates into copies that each drive the registers of at
+  most 80 um of span (t1) takes 70 to 100 ps off the insertion, since each
+  copy sits in the middle of its registers and the subtrees are shallower.
+  50 um made more, smaller gates and a deeper upper tree (t2), 110 um left
+  the wide branches (t5), and 70 um on the second placement gave 83 ps
+  (t11), so 80 um stays.
+- The hold buffers after the tree fall from 3,796 to 2,276 with the lower
+  insertion, since the derate on unshared clock paths shrinks with it, and
+  to 1,078 once a delay cell may take the place of a chain of ``BUFx2``
+  (t4): the platform's ``*xp*`` pattern bars the ``HB`` cells, and the flow
+  frees them for the tree stage's hold repair only.
+- With no padding left on a late path, lifting a late branch onto the input
+  net of the buffer that drives it (t6) brought the skew to 41 ps. On
+  attempt 1's placement the same trim ended at 72 ps: a lift had put seven
+  loads on the output of a clock gate, whose next gate then saw a 125 ps
+  slew and a 70 ps delay. The trim of 673e861 logs every round with its undo
+  and goes back to the round with the least skew, which gives 50 ps there
+  (t9) and the same 41 ps on the first placement. Two other forms, undoing
+  each round that raised the summed lateness of the late sinks, and then
+  also each round that raised the latest sink, ended at 69 ps and stalled,
+  because a bypass that takes padding out first makes the sinks on the same
+  net later before the next rounds can use it.
+- Power: by a probe that sums the per-instance power at TT with the
+  workload activity of ``scripts/power_ratio.py``'s bench run on t6's
+  netlist (a script outside the repository, on placement estimates), the
+  tree's buffers drew 4.93 mW in t0 and 5.20 mW in t6, since the split
+  gates add subtrees, against 0.72 mW of dummy loads, 0.62 mW of hold
+  buffers and 0.26 mW of port balance buffers in t0 that t6 no longer has.
+  ``scripts/power_ratio.py`` on the two netlists read 19.13 and 18.17 mW of
+  standard cells at full load (5% less). The builder takes ``BUFx8`` for
+  most of the tree when it may: with ``BUFx4`` and ``BUFx6f`` only (p2, p5)
+  the tree's buffers drew 4.15 and 4.21 mW, and its delay buffers 0.27 and
+  0.26 mW against 0.47 mW, for 50 ps more insertion and the same skew.
+  With ``BUFx8`` added back (p4) the tree drew 5.12 mW.
+- Repair buffers: timing-driven global placement keeps 2,325 repair buffers
+  from its first pass, at 63% overflow. Without that (``GPL_KEEP_OVERFLOW =
+  0``, trial p1) the repair after placement inserted 3,320, for 628 slew and
+  172 capacitance violations on the final placement, so these buffers are
+  needed where they are and the setting stays.
+
+Routed attempts
+---------------
+
+Attempt 1 ran ``make r12-final`` with the flow of 6761197 from synthesis.
+The spare share had gone from 1.0% to 1.1% of the logic cells before it
+(49 groups, 490 cells), which moved the placement. Its tree ended at 389 to
+461 ps (72 ps): the trim of 6761197 had lifted seven branches onto the
+output of the copy ``gates[5].gate.gate_part5``, and the gate
+``_80589__part4`` behind it saw a 125 ps slew on its clock pin and took
+70 ps to its output. The tree stage placed 1,310 hold buffers and global
+route 164 more, with no overflow. The detailed route was stopped by hand
+after 25 minutes: it held 23.5 GB beside the 22 GB of a rebuild of release
+1.1's database on the same machine (47 GB), with no memory left. Two full
+routes of this block do not fit on the machine at once.
+
+Attempt 2 ran from attempt 1's placed database with the flow of 673e861
+(the logged trim, ``BUFx4`` and ``BUFx6f``), that is trial p5's tree, then
+``make signoff`` on it. Its stages took 13 min 40 s
+for the tree (the trim 66 rounds), 9 min for global route (no overflow; 672
+more hold buffers, ``BUFx2``, since the delay cells are free at the tree
+stage only), and 89 min 49 s for the detailed route (8 threads, 24.5 GB at
+its peak, 0 violations after its last pass). The run was stopped there, at
+the start of the first hold round, so that the rebuild of release 1.1 could
+route alone, and its routed database (``5_3_fillcell.odb``) was extracted
+and read with the flow's own report (``flow/eco1_report.tcl``) and the own
+scripts:
+
+.. code-block:: text
+
+   core_clk SS: 7384 register and 25 macro clock pins, 1512 buffers, 169 gates;
+     insertion 399 to 524 ps (mean 436), skew 125 ps; macro pins 410 to 514 ps
+   fabric_clk SS: ... insertion 184 to 210 ps (mean 194), skew 26 ps
+   ref_clk SS: ... insertion 220 to 250 ps (mean 243), skew 31 ps
+   core_clk FF: ... insertion 226 to 314 ps (mean 247), skew 87 ps
+   worst slack: setup -4.41 ps (core_clk, SS), hold +6.31 ps at SS and
+     -21.92 ps at FF (sub_sqe[192], an output); 16 pins over the 320 ps slew
+     limit at SS, the worst at 333 ps
+
+At placement estimates the same tree read 446 to 496 ps (50 ps). The
+extracted tree is 75 ps wider, and the late branches are all copies of
+the split gates far from their unit gate: ``_80564_``, ``_80565_``,
+``_80591_``, ``_80593_`` to ``_80595_``, parts 5 to 9, whose clock pins
+arrive at 405 to 435 ps against 315 ps for the earliest gates, over long
+wires that ``BUFx4`` and ``BUFx6f`` drive slowly. The trim judged the tree
+on placement estimates, which read these wires far shorter in delay, so the
+tree settings of attempt 2 fail the 60 ps goal by the widest margin of all
+runs. Hold at FF at the outputs (-21.9 ps) is what the hold rounds would
+have buffered; setup (-4.4 ps) and the slew misses are not theirs to mend.
+
+By class (``scripts/cell_classes.py`` on that database): 49,035 standard
+cells without the 490 spare cells (1.0% of them), of which 2,085 hold
+buffers (1,413 from the tree stage, 672 from global route), 1,771 cells of
+the clock tree and its gates, 3,213 repair and port buffers, 7,857 flops
+and latches and 34,109 logic cells.
+
+Release 1.1 against release 1.2
+-------------------------------
+
+Release 1.2 has no signed-off database yet. The table sets release 1.1's
+signed-off figures (``runs/25_release_run.rst``, and the reading above)
+against attempt 2's routed database before its hold rounds, read by the
+flow's extraction and the own scripts, not by ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run of 38cc3a4)
+     - Release 1.2, attempt 2 before the hold rounds
+     - Goal
+   * - ``core_clk`` skew at SS, every sink
+     - 138 ps
+     - 125 ps
+     - at most 60 ps
+   * - ``core_clk`` insertion at SS, mean and latest
+     - 504 and 560 ps
+     - 436 and 524 ps
+     - no later than release 1.1
+   * - ``core_clk`` skew at FF
+     - 79 ps
+     - 87 ps
+     - 
+   * - ``fabric_clk`` and ``ref_clk`` skew at SS
+     - 27 and 44 ps
+     - 26 and 31 ps
+     - no worse than release 1.1
+   * - Setup, worst
+     - +27.9 ps
+     - -4.4 ps at SS
+     - at least +27.9 ps
+   * - Hold, worst
+     - +5.07 ps at FF
+     - -21.9 ps at FF, before the hold rounds
+     - at least +4.7 ps
+   * - Placed cells, spares apart
+     - 52,899
+     - 49,035
+     - at most 50,000
+   * - Hold buffers
+     - about 5,100
+     - 2,085, before the hold rounds
+     - at most 2,500
+   * - Spare cells
+     - none
+     - 490 (1.0%)
+     - about 1%
+   * - Scan chain lengths
+     - 976 to 1,016
+     - 981 and 982
+     - within one flop
+   * - Standard-cell power at TT, sign-off workload
+     - 14.68 mW
+     - not measured by ``signoff``
+     - at most 13.21 mW
+
+Not done, and weaknesses
+------------------------
+
+- Release 1.2 is not signed off, and no clean-clone run of it has been
+  made. Attempt 2 stopped after its detailed route; its hold rounds, final
+  stage, views, ``signoff`` run and own checks did not run.
+- The tree fails its goal: 125 ps at SS after the detailed route. The trim
+  and the tree settings were judged at placement estimates, which read the
+  long wires from the unit gates to their split copies far faster than the
+  extraction does. The next attempt is judged at global-route parasitics,
+  and keeps strong buffers on the upper levels of the tree.
+- Setup misses by 4.4 ps at SS and 16 pins miss the 320 ps slew limit at
+  SS on attempt 2's routed database, and neither is the hold rounds' to
+  mend.
+- Global route's hold repair uses ``BUFx2`` (672 in attempt 2), since the
+  delay cells are freed for the tree stage only.
+- The flow's power recovery stops with two corners loaded, so no downsizing
+  or threshold-voltage swap was tried.
+- The power figures of the trials come from a probe outside the repository
+  and from ``scripts/power_ratio.py`` at placement estimates; none is a
+  ``signoff`` figure.
+- Memory: a full detailed route of this block holds up to 25 GB, and so
+  does the route of release 1.1's ECO, so two of them cannot run side by
+  side on this 47 GB machine; one attempt at that ended with the ECO's
+  route killed (exit 137).

@@ -191,13 +191,56 @@ design; the two clock-gate mutants of release 1.0 still survive in
 `signoff` (caught by `make clock-gating`); and the hold figures rest on the
 SRAMs' typical-only views, so they are estimates, as in release 1.0.
 
+## Release 1.2
+
+Release 1.2 is a power and area respin of release 1.1: the same RTL and
+testbench (release 1.1's patches on release 1.0's sources), implemented
+again from synthesis with a flow of its own (`flow/r12/config.mk`,
+`flow/r12.mk`, results in the flow variant `r12`), so that releases 1.0
+and 1.1 keep every input of their stages. It keeps the outline, macro
+placement, pin placement and power grid, and adds spare cells. What
+changed, and why, is in `runs/26_r12_respin.rst`:
+
+- the `core_clk` tree is built without dummy loads and with `BUFx4` and
+  `BUFx6f` only, after the clock gates whose registers spread widest are
+  split into copies near their registers; after the tree, the builder's
+  padding is taken out and late branches are lifted where no sink falls
+  under the earliest one (`flow/r12/tree_trim.tcl`);
+- no port balance hook; delay cells for the hold repair after the tree;
+  scan chains stitched from release 1.2's own netlist and reordered along
+  the tree; hold rounds after the detailed route that route only their own
+  nets;
+- 49 groups of ten spare cells (`flow/r12/spares.tcl`).
+
+Its sign-off configuration is `signoff/iosm_r12.toml` (the locked limits,
+`signoff/iosm_common.toml`, and goals on standard-cell power, setup and
+hold), and its own checks are the list `own-checks-r12`
+(`doc/checks.rst`). `make signoff` now builds and signs off release 1.2
+alone; `make signoff-1.1` builds and signs off releases 1.0 and 1.1 as
+before. The inputs of release 1.0's and 1.1's stages are unchanged since
+38cc3a4: between that commit and this one, of the files those stages read,
+only `eco/eco1.mk` changed, by a new target of its own
+(`eco1-restore-bad`), and the Makefile includes `flow/r12.mk`, which sets
+no exported variable.
+
+Release 1.2 is not signed off. Its first two attempts are in
+`runs/26_r12_respin.rst`. Attempt 2, routed, had 49,035 placed cells
+without its 490 spare cells (1.0%), 2,085 hold buffers before its hold
+rounds and 8 scan chains of 981 or 982 flops, all within their goals, but
+its `core_clk` skew at SS is 125 ps after extraction against the goal of
+60 ps (50 ps at placement estimates), setup misses by 4.4 ps at SS, and 16
+pins miss the slew limit. It was stopped after its detailed route, so its
+hold rounds, `signoff` run, own checks and views have not run, and no
+clean-clone run of release 1.2 has been made. Nothing of release 1.2 is
+released; releases 1.0 and 1.1 stand as declared above.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with clocking, resets, formats and units
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings and the test or run covering each
 - `doc/floorplan.rst`: outline sizing, macro rows and channels, power grid
-- `doc/integration.rst`: notes for the DPU top, release 1.1 included
+- `doc/integration.rst`: notes for the DPU top, releases 1.1 and 1.2 included
 - `eco/README.rst`: the release 1.1 ECO, its patches and stages
 - `model/murphi/README.rst`: the Murphi models and what they leave out
 - `runs/`: the table of runs and a record of each run that decided something
