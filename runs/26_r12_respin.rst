@@ -19,9 +19,149 @@ was stopped after its detailed route, with its tree far over the skew goal
 Reading of release 1.1
 ----------------------
 
-Not yet made: the figures of this section come from release 1.1's final
-database, which is being rebuilt from a clone of bd53ebd (the flow and
-sources of 38cc3a4 for both releases).
+Release 1.1's final database was rebuilt for this reading from a clone of
+bd53ebd, whose flow, sources and settings for both releases are those of
+38cc3a4 (``make eco1-final``, 8 threads for release 1.0's stages and 12
+for the ECO's). ``signoff run signoff/iosm_eco1.toml --only power`` on it
+gave ``power_mw=65.488``, the figure of the run of 38cc3a4. The scripts
+are this checkout's: ``scripts/cell_classes.py`` with the power table of
+that ``signoff`` run, ``scripts/clock_report.py --breakdown`` and
+``scripts/clock_gates.py`` on the final SPEF, and ``scripts/hold_report.py
+--causes``.
+
+Power at TT with the sign-off workload. The standard cells draw 14.675 mW
+(``power_mw - macro_power_mw``, so the goal is at most 13.21 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (``signoff``)
+     - Internal
+     - Switching
+     - Leakage
+     - Total, mW
+   * - clock network
+     - 3.048
+     - 2.185
+     - 0.008
+     - 5.240
+   * - registers
+     - 4.416
+     - 0.289
+     - 0.023
+     - 4.727
+   * - combinational
+     - 1.824
+     - 2.805
+     - 0.080
+     - 4.708
+   * - standard cells
+     - 9.287
+     - 5.278
+     - 0.110
+     - 14.675
+   * - SRAMs (1.5 mW each, an estimate) and sensor
+     - 
+     - 
+     - 
+     - 50.812
+
+Placed cells by class, with their power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW at TT
+   * - logic
+     - 34,342
+     - 2.408
+   * - flops and latches
+     - 7,857
+     - 4.727
+   * - clock buffers and gates: ``clkbuf_*`` (1,198), dummy loads
+       ``clkload*`` (710), ``delaybuf_*`` (118), gates (97), 2 others
+     - 2,125
+     - 4.899 (3.755, 0.582, 0.442, 0.108, 0.013)
+   * - hold buffers (``hold*`` 4,982, ``eco1_hold*`` 104,
+       ``eco1_last_hold*`` 56, ``hold_eco*`` 5)
+     - 5,147
+     - 0.560
+   * - port-balance buffers
+     - 172
+     - 0.341
+   * - repair and port buffers (``place*`` 2,393)
+     - 3,256
+     - 1.740 (``place*`` 1.569)
+   * - standard cells, taps and fill apart
+     - 52,899
+     - 14.675
+
+The tree's buffers are all ``BUFx8`` (1,224, 3.70 mW) and ``BUFx12`` (92,
+0.49 mW). Leakage is 0.110 mW of the 14.675, so a threshold-voltage swap
+cannot reach the goal at TT.
+
+The ``core_clk`` tree at SS spans 423 to 560 ps (mean 504), 138 ps over
+every sink; SRAM clock pins 454 to 532 ps, the 124 ungated flops 519 to
+529 ps. At FF it spans 252 to 331 ps (79 ps); ``fabric_clk`` 27 ps and
+``ref_clk`` 44 ps at SS. Two kinds of branch set the 138 ps:
+
+- The latest sinks sit behind the builder's padding: ``_80663_`` (40
+  registers) has its clock pin at 473 ps, behind a chain of delay buffers,
+  and its sinks at 557 to 560 ps, and so do ``gates[4].gate.gate`` (549 to
+  555 ps) and the small gates under ``gates[8].gate.gate`` (543 to
+  545 ps). The tree has 118 such delay buffers.
+- The earliest sinks sit inside the widest branches, the queue and table
+  gates of the cutter and issue units: ``_80681_`` (324 registers over a
+  box of 54 by 200 um) spans 423 to 480 ps inside its own branch (57 ps),
+  ``_80650_`` and ``_80678_`` (302 and 305 registers) 39 and 38 ps.
+
+The 17 SRAM wrapper gates, each with one SRAM clock pin, sit 35 to 104 um
+from their SRAM, and each drives that wire alone. No sink has an intended
+latency.
+
+Hold buffers by the cause of their path (``hold_report.py --causes``, each
+buffer's worst hold path with both clock paths read again; 5,147 in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Share
+     - Where
+   * - derate on the unshared clock path
+     - 1,916
+     - 37.2%
+     - input ports to registers (1,768: ``host_sqe_data`` into ingress 1,108,
+       the transport data into merge 627), the rest between registers whose
+       clocks split near the root
+   * - skew
+     - 1,268
+     - 24.6%
+     - register pairs, mostly cutter to issue (907, 43 ps of skew on
+       average)
+   * - SRAM input hold (50 ps at the pin)
+     - 1,231
+     - 23.9%
+     - ingress to descriptors (605), cutter and issue to commands (445)
+   * - scan order, across leaf nets
+     - 686
+     - 13.3%
+     - scan hops that change leaf net, 4 or more tree stages up for 229 of
+       them
+   * - sensor input hold
+     - 41
+     - 0.8%
+     - the sensor's inputs (150 ps of hold time)
+
+The derate term is 5% of each unshared clock path, early and late, so it
+grows with the insertion delay: at the input ports the whole insertion
+(about 275 ps at FF) is unshared. The port balance buffers add 12 ps on
+average to the capture clock of these paths. An earlier tree's sort
+(``runs/15_holds_and_exceptions.rst``) put about 30% at the input ports
+and 28% at SRAM inputs; here it is 34.4% and 23.9%.
 
 Plan
 ----
@@ -243,11 +383,27 @@ tree settings of attempt 2 fail the 60 ps goal by the widest margin of all
 runs. Hold at FF at the outputs (-21.9 ps) is what the hold rounds would
 have buffered; setup (-4.4 ps) and the slew misses are not theirs to mend.
 
+Read at global-route parasitics (``estimate_parasitics -global_routing``
+after a fresh global route of attempt 2's tree database), the same tree
+spans 457 to 567 ps (110 ps) against 446 to 496 ps (50 ps) at placement
+estimates, so the global route shows most of what the extraction shows.
+A trial (g1) ran the trim once more in a hook after global route, on those
+parasitics, with each round's edits routed incrementally: it took the tree
+from 110 to 54 ps, but the hook's hold repair after it stopped with
+``EST-0104`` (inconsistent parasitics state), and the worst clock slew at
+SS read 176 ps on the global routes, since ``BUFx4`` and ``BUFx6f`` drive
+the long wires slowly. That hook is not in the flow.
+
 By class (``scripts/cell_classes.py`` on that database): 49,035 standard
 cells without the 490 spare cells (1.0% of them), of which 2,085 hold
 buffers (1,413 from the tree stage, 672 from global route), 1,771 cells of
 the clock tree and its gates, 3,213 repair and port buffers, 7,857 flops
-and latches and 34,109 logic cells.
+and latches and 34,109 logic cells. ``scripts/power_ratio.py`` on it, with
+its extraction, read 17.305 mW of standard cells at full load at TT
+(clock network 4.684 mW) against 19.738 mW for release 1.1's final database
+in the run of 38cc3a4, 12.3% less; that is the own check's workload, not the
+``signoff`` figure the power goal reads, and attempt 2 lacks its hold
+rounds.
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -306,7 +462,8 @@ flow's extraction and the own scripts, not by ``signoff``.
      - within one flop
    * - Standard-cell power at TT, sign-off workload
      - 14.68 mW
-     - not measured by ``signoff``
+     - not measured by ``signoff``; 17.305 against 19.738 mW (12.3% less)
+       by ``scripts/power_ratio.py``'s workload
      - at most 13.21 mW
 
 Not done, and weaknesses
@@ -319,7 +476,9 @@ Not done, and weaknesses
   and the tree settings were judged at placement estimates, which read the
   long wires from the unit gates to their split copies far faster than the
   extraction does. The next attempt is judged at global-route parasitics,
-  and keeps strong buffers on the upper levels of the tree.
+  and keeps strong buffers on the upper levels of the tree, since the
+  clock slew on the global routes of attempt 2's tree reached 176 ps at SS,
+  against ``signoff``'s 60 ps at TT.
 - Setup misses by 4.4 ps at SS and 16 pins miss the 320 ps slew limit at
   SS on attempt 2's routed database, and neither is the hold rounds' to
   mend.

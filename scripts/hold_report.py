@@ -20,10 +20,13 @@ from pathlib import Path
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 RAMS = ["fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"]
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
+ALL_HOLD_NAMES = re.compile(r"^(hold|eco1_hold|eco1_last_hold|hold_eco)[0-9]+$")
 NEAR_UM = 10.0
 PLAIN_NAMES = {}
 PS = 1e12
 UNCERTAINTY = 8e-12
+EARLY = 0.95
+LATE = 1.05
 
 # Both corners in one session and the test pins left free, as in the flow's
 # repair after the tree (flow/hooks/post_cts.tcl).
@@ -69,7 +72,7 @@ proc path_fields {end} {
     [expr {$capture eq "NULL" || $capture eq "" ? "" : [get_name $capture]}] \\
     [$end slack] [$start arrival] [[$end target_clk_path] arrival] [$end data_arrival_time] \\
     [$end margin] [$end data_required_time] [lindex $pins [expr {$at + 1}]] \\
-    [lsearch -all -inline -regexp $pins {^hold[0-9]+/Y$}]
+    [lsearch -all -inline -regexp $pins $::hold_outputs]
 }
 
 # Pin arrivals are read only after every path is copied out, because a
@@ -107,6 +110,17 @@ proc endpoint_row {buffer} {
   }
   if {$worst eq ""} { return "" }
   finish_row [path_fields [lindex [find_timing_paths -path_delay min -to [lindex $worst 0]] 0]]
+}
+"""
+
+# The worst hold path to one endpoint with both clock paths pin by pin.
+CHECKS = """
+proc check_json {end} {
+  sta::redirect_string_begin
+  set failed [catch {report_checks -path_delay min -to $end -format json} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error $message }
+  return $text
 }
 """
 
@@ -251,6 +265,70 @@ def scan_hops(block, buffered):
     return hops
 
 
+def balance_delay(points):
+    """Summed cell delay of the port balance buffers on a clock path."""
+    total = 0.0
+    for before, after in zip(points, points[1:]):
+        if before["instance"].startswith("port_balance") and before["instance"] == after["instance"]:
+            total += after["arrival"] - before["arrival"]
+    return total
+
+
+def clock_terms(block, record, checks):
+    """Skew, derate and hold terms of a record's path, read again from the timer's report of that endpoint."""
+    if len(checks) != 1 or checks[0]["startpoint"] != record["start"] or \
+            abs(PS * checks[0]["slack"] - record["slack"]) > 0.05:
+        return {"cause": "path not matched"}
+    check = checks[0]
+    capture = check["target_clock_path"]
+    launch = check.get("source_clock_path", [])
+    edge = capture[0]["arrival"]
+    capture_arrival = capture[-1]["arrival"] - edge
+    early = late = 0.0
+    split = ""
+    if launch:
+        launch_arrival = launch[-1]["arrival"] - launch[0]["arrival"]
+        shared = 0
+        while shared < min(len(launch), len(capture)) and launch[shared]["pin"] == capture[shared]["pin"]:
+            shared += 1
+        if shared:
+            early = launch[shared - 1]["arrival"] - launch[0]["arrival"]
+            late = capture[shared - 1]["arrival"] - edge
+            split = launch[shared - 1]["pin"]
+    else:
+        # An input port starts at its reference register's early clock arrival, since every minimum input
+        # delay is 0. The timer gives no reconvergence credit there, so the whole insertion is unshared.
+        launch_arrival = check["source_path"][0]["arrival"] - edge
+    launch_unshared = (launch_arrival - early) / EARLY
+    capture_unshared = (capture_arrival - late) / LATE
+    nominal = capture_unshared - launch_unshared
+    derated = (capture_arrival - late) - (launch_arrival - early)
+    hold = PS * check["margin"]
+
+    start_inst, _ = instance_of(block, record["start"])
+    end_inst, _ = instance_of(block, record["end"])
+    end_master = end_inst.getMaster() if end_inst else None
+    if end_master is not None and end_master.getName() == "thermal_sensor":
+        hold_cause = "sensor input hold"
+    elif end_master is not None and end_master.isBlock():
+        hold_cause = "SRAM input hold"
+    else:
+        hold_cause = "flop hold"
+    terms = [("skew", PS * nominal), ("derate on unshared clock", PS * (derated - nominal)), (hold_cause, hold)]
+    cause = max(terms, key=lambda term: term[1])[0]
+    if record["class"] == "scan shift" and start_inst is not None and not start_inst.getMaster().isBlock():
+        cause = "scan order, same leaf net" if record["leaf"] == 0 else "scan order, across leaf nets"
+    return {
+        "cause": cause, "largest_term": max(terms, key=lambda term: term[1])[0],
+        "nominal_skew": PS * nominal, "derate_share": PS * (derated - nominal),
+        "skew_after_crpr": PS * (capture_arrival - launch_arrival + check.get("crpr", 0.0)),
+        "unshared_launch": PS * launch_unshared, "unshared_capture": PS * capture_unshared,
+        "shared_insertion": PS * late / LATE, "split_pin": split,
+        "crpr_error": PS * (late - early + check.get("crpr", 0.0)),
+        "balance_launch": PS * balance_delay(launch), "balance_capture": PS * balance_delay(capture),
+    }
+
+
 def session(args):
     import openroad
 
@@ -267,9 +345,11 @@ def session(args):
     tcl(f"set platform {PLATFORM}; set database {args.odb}; set spef {{{args.spef or ''}}}")
     tcl("suppress_message STA 1212; suppress_message STA 1140; suppress_message STA 1010")
     tcl(SESSION % {"rams": " ".join(RAMS)})
+    names = ALL_HOLD_NAMES if args.causes else HOLD_NAME
+    tcl("set ::hold_outputs {%s}" % names.pattern.replace("[0-9]+$", "[0-9]+/Y$"))
     tcl(PATHS)
     block = design.getBlock()
-    buffers = [inst for inst in block.getInsts() if HOLD_NAME.match(inst.getName())]
+    buffers = [inst for inst in block.getInsts() if names.match(inst.getName())]
 
     # worst path through each buffer
     owner = {}
@@ -294,6 +374,8 @@ def session(args):
                   "x_um": location[0] / units, "y_um": location[1] / units}
         if row is None:
             record["class"] = "no timed endpoint"
+            if args.causes:
+                record["cause"] = "no timed endpoint"
             records.append(record)
             continue
         start, end, launch, capture, slack, source, target, arrival, margin, required = row[:10]
@@ -314,7 +396,22 @@ def session(args):
 
     buffered = {r["end"].rsplit("/", 1)[0] for r in records if r.get("class") == "scan shift"}
     hops = [{"stages": branch(a, b), "buffered": hit} for a, b, hit in scan_hops(block, buffered)]
-    print("RESULT " + json.dumps({"records": records, "hops": hops}), flush=True)
+    result = {"records": records, "hops": hops}
+    if args.causes:
+        tcl(CHECKS)
+        checks = {}
+        for record in records:
+            if "end" in record and record["end"] not in checks:
+                text = tcl(f"check_json {{{record['end']}}}")
+                checks[record["end"]] = json.loads(text[text.index("{"):])["checks"]
+        for record in records:
+            if "end" in record:
+                record.update(clock_terms(block, record, checks[record["end"]]))
+        slow, fast = (float(tcl(f"mean_clock_arrival core_clk {corner}")) for corner in ("slow", "fast"))
+        families = collections.Counter(re.sub(r"[0-9]+$", "", inst.getName()) for inst in block.getInsts()
+                                       if ALL_HOLD_NAMES.match(inst.getName()))
+        result.update({"core_insertion_slow": slow, "core_insertion_fast": fast, "families": families})
+    print("RESULT " + json.dumps(result), flush=True)
 
 
 def table(title, header, rows):
@@ -392,12 +489,94 @@ def summarize(result):
                "buffers on path"], rows)
 
 
+def summarize_causes(result, limit_fast):
+    records = result["records"]
+    timed = [r for r in records if "nominal_skew" in r]
+    families = result["families"]
+    print(f"\nCells by name: " + ", ".join(f"{name}* {count}" for name, count in sorted(families.items())) +
+          f"; {sum(families.values())} in all, {len(records)} with a record, "
+          f"{len(timed)} with a matched path")
+
+    causes = collections.Counter(r["cause"] for r in records)
+    rows = []
+    for name, count in causes.most_common():
+        members = [r for r in timed if r["cause"] == name]
+        rows.append([name, count, f"{100 * count / len(records):.1f}", len({r.get("end") for r in members}),
+                     mean([r["nominal_skew"] for r in members]), mean([r["derate_share"] for r in members]),
+                     mean([r["unshared_launch"] for r in members]), mean([r["unshared_capture"] for r in members]),
+                     mean([r["balance_capture"] - r["balance_launch"] for r in members]),
+                     mean([r["hold_time"] for r in members]), mean([bare(r) for r in members]),
+                     mean([r["hold_buffers_on_path"] for r in members])])
+    table("Hold buffers by cause (means over buffers, ps at the path's corner)",
+          ["cause", "buffers", "%", "endpoints", "skew", "derate", "unshared launch", "unshared capture",
+           "balance", "hold time", "data before buffers", "buffers on path"], rows)
+
+    names = [name for name, _ in causes.most_common()]
+    classes = collections.Counter(r["class"] for r in records)
+    rows = [[name] + [sum(r["class"] == name and r["cause"] == cause for r in records) for cause in names]
+            for name, _ in classes.most_common()]
+    table("Hold buffers by class and cause", ["class"] + names, rows)
+
+    rows = []
+    for limit in (0, 10, 20, 30, 40, 50, 60, round(limit_fast, 1)):
+        over = [r for r in timed if r["nominal_skew"] > limit]
+        rows.append([limit, len(over), sum(r["cause"] == "skew" for r in over),
+                     len([r for r in timed if r["skew_after_crpr"] > limit])])
+    table(f"Buffers by skew above a limit (ps at the path's corner; 60 ps of core_clk insertion skew at SS is "
+          f"{limit_fast:.1f} ps at FF, from the mean insertion {result['core_insertion_slow']:.1f} ps at SS "
+          f"and {result['core_insertion_fast']:.1f} ps at FF)",
+          ["skew over", "buffers, skew", "of them caused by skew", "buffers, skew with derate"], rows)
+
+    pairs = collections.Counter((r["launch_unit"], r["capture_unit"]) for r in timed)
+    rows = []
+    for (launch, capture), count in pairs.most_common(12):
+        members = [r for r in timed if (r["launch_unit"], r["capture_unit"]) == (launch, capture)]
+        main_cause, main_count = collections.Counter(r["cause"] for r in members).most_common(1)[0]
+        rows.append([f"{launch} -> {capture}", count, len({r["end"] for r in members}),
+                     f"{main_cause} ({main_count})", mean([r["nominal_skew"] for r in members]),
+                     mean([r["derate_share"] for r in members]), mean([r["unshared_launch"] for r in members]),
+                     mean([r["unshared_capture"] for r in members]),
+                     mean([r["balance_capture"] - r["balance_launch"] for r in members]),
+                     mean([r["hold_time"] for r in members]), mean([bare(r) for r in members])])
+    table("Largest unit pairs (means over buffers, ps)",
+          ["units", "buffers", "endpoints", "main cause", "skew", "derate", "unshared launch", "unshared capture",
+           "balance", "hold time", "data before buffers"], rows)
+
+    worst = max((abs(r["crpr_error"]) for r in timed), default=0.0)
+    print(f"\nReconvergence credit against the split pin's late less early arrival: worst difference {worst:.2f} ps")
+
+
+CAUSES = """
+With --causes every cell named hold*, eco1_hold*, eco1_last_hold* or hold_eco* is counted, and each buffer's
+path, the worst hold path through it, is read again with both clock paths. Times are at the path's corner.
+The two clock paths are compared up to the last pin they share (an input port shares none, because it gets
+no reconvergence credit), and each unshared part is taken back to its nominal delay by the 0.95 early and
+1.05 late derates. Then, in ps,
+  skew    = nominal capture less nominal launch insertion, over the unshared parts
+  derate  = 0.05 times the sum of the two nominal unshared insertions
+  hold    = the library hold time at the endpoint
+where skew plus derate is the capture less launch clock arrival after the reconvergence credit. The
+balance column is the delay of the port_balance* clock buffers on the capture less the launch clock path.
+Causes, first rule that applies:
+  1. a scan shift path from a flop: scan order, same leaf net if both flops are on one leaf clock net,
+     else scan order, across leaf nets
+  2. otherwise the largest of the three terms (ties go to the first): skew, derate on unshared clock,
+     or hold, which is SRAM input hold at an SRAM pin, sensor input hold at the sensor and flop hold
+     at a register
+A buffer on no timed path is "no timed endpoint", and one whose path the report does not give again
+(another startpoint, or slack off by more than 0.05 ps) is "path not matched".
+"""
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=CAUSES,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("odb")
     parser.add_argument("--spef", help="parasitics of a routed database; placement estimates without it")
     parser.add_argument("--window", type=float, default=100.0, help="hold slack window in ps")
     parser.add_argument("--json", help="write every buffer's record here")
+    parser.add_argument("--causes", action="store_true",
+                        help="count the ECO's hold buffers too and give each buffer's path a cause (below)")
     parser.add_argument("--session", action="store_true", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -410,7 +589,8 @@ def main():
         return 0
 
     command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "2", __file__, args.odb,
-               "--window", str(args.window), "--session"] + (["--spef", args.spef] if args.spef else [])
+               "--window", str(args.window), "--session"] + (["--spef", args.spef] if args.spef else []) + \
+        (["--causes"] if args.causes else [])
     try:
         done = subprocess.run(command, capture_output=True, text=True, timeout=3600)
     except (subprocess.TimeoutExpired, FileNotFoundError) as error:
@@ -423,12 +603,15 @@ def main():
         return 1
     result = json.loads(found[0])
     if not result["records"]:
-        print(f"hold_report: FAIL, no cell named hold* in {args.odb}", file=sys.stderr)
+        names = "hold*, eco1_hold*, eco1_last_hold* or hold_eco*" if args.causes else "hold*"
+        print(f"hold_report: FAIL, no cell named {names} in {args.odb}", file=sys.stderr)
         return 1
     if args.json:
         Path(args.json).write_text(json.dumps(result, indent=1))
     print(f"{args.odb}: {len(result['records'])} hold buffers")
     summarize(result)
+    if args.causes:
+        summarize_causes(result, 60.0 * result["core_insertion_fast"] / result["core_insertion_slow"])
     return 0
 
 
