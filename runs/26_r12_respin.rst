@@ -392,7 +392,18 @@ parasitics, with each round's edits routed incrementally: it took the tree
 from 110 to 54 ps, but the hook's hold repair after it stopped with
 ``EST-0104`` (inconsistent parasitics state), and the worst clock slew at
 SS read 176 ps on the global routes, since ``BUFx4`` and ``BUFx6f`` drive
-the long wires slowly. That hook is not in the flow.
+the long wires slowly. The same hook without the hold repair (g2) ran to
+the end of global route in 20 min with the same 54 ps, so the stop comes
+from the hold repair after the trim's incremental routes. That hook is not
+in the flow.
+
+After the reading, the run was taken up again from its routed database
+(``make signoff``). Its first hold round buffered 21 endpoints, found none
+left in its second, and routed 41 nets, but it left the ``sub_sqe``
+outputs at up to -21.9 ps of hold at FF, since the rounds buffer register
+and macro pins only and skip output ports (``flow/eco1_procs.tcl``). The
+hold at those outputs follows the early ``issue`` registers of this tree,
+and this session ended before the run's ``signoff`` stage.
 
 By class (``scripts/cell_classes.py`` on that database): 49,035 standard
 cells without the 490 spare cells (1.0% of them), of which 2,085 hold
@@ -481,7 +492,8 @@ Not done, and weaknesses
   against ``signoff``'s 60 ps at TT.
 - Setup misses by 4.4 ps at SS and 16 pins miss the 320 ps slew limit at
   SS on attempt 2's routed database, and neither is the hold rounds' to
-  mend.
+  mend. The hold rounds skip output ports, so the ``sub_sqe`` outputs keep
+  their -21.9 ps at FF.
 - Global route's hold repair uses ``BUFx2`` (672 in attempt 2), since the
   delay cells are freed for the tree stage only.
 - The flow's power recovery stops with two corners loaded, so no downsizing
