@@ -403,7 +403,8 @@ left in its second, and routed 41 nets, but it left the ``sub_sqe``
 outputs at up to -21.9 ps of hold at FF, since the rounds buffer register
 and macro pins only and skip output ports (``flow/eco1_procs.tcl``). The
 hold at those outputs follows the early ``issue`` registers of this tree,
-and this session ended before the run's ``signoff`` stage.
+and the run's final stage, views and ``signoff`` had not run when this
+record was written.
 
 By class (``scripts/cell_classes.py`` on that database): 49,035 standard
 cells without the 490 spare cells (1.0% of them), of which 2,085 hold
