@@ -19,9 +19,19 @@ r12-cts:
 	test -f $(R12_RESULTS)/3_place.odb || $(MAKE) -f Makefile r12-place
 	$(R12_FLOW) do-cts
 
+# Repair margins of the global route stage only, so that the stages before
+# it stay as tried. Attempt 2 (runs/26_r12_respin.rst) ended routed at
+# -4.4 ps of setup at SS with no miss at global route, and one BUFx10 net of
+# 71 loads at 333 ps of slew against 320 ps: setup is repaired 20 ps beyond
+# zero, and slew 20% inside its limit (release 1.1: 0 ps and 10%).
+R12_GRT_MARGINS = SETUP_SLACK_MARGIN=20 SLEW_MARGIN=20
+
+# The tree is trimmed again on global routes in a session of its own
+# (flow/r12/grt_trim.tcl, 4_1_cts.odb into 4_cts.odb), then the stage runs.
 r12-groute:
-	test -f $(R12_RESULTS)/4_cts.odb || $(MAKE) -f Makefile r12-cts
-	$(R12_FLOW) do-grt
+	test -f $(R12_RESULTS)/4_1_cts.odb || $(MAKE) -f Makefile r12-cts
+	$(R12_FLOW) run RUN_SCRIPT=flow/r12/grt_trim.tcl RUN_LOG_NAME_STEM=4_2_grt_trim
+	$(R12_FLOW) do-grt $(R12_GRT_MARGINS)
 
 # Routing of a stage's nets ($(1) into $(2)), with the route of the release
 # 1.1 ECO (flow/eco1_route.tcl): only nets without wires are routed, and a
@@ -32,7 +42,8 @@ define r12_route
 	touch $(R12_RESULTS)/$(2)_pins.txt
 	for attempt in 1 2 3 4 5; do \
 	  IOSM_ECO1_ROUTE_IN=$(1) IOSM_ECO1_ROUTE_OUT=$(2) IOSM_ECO1_PINS=$(R12_RESULTS)/$(2)_pins.txt \
-	    $(R12_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt && break; \
+	    $(R12_FLOW) run RUN_SCRIPT=flow/eco1_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt \
+	    NUM_CORES=$(R12_ROUTE_CORES) && break; \
 	  pin=$$(sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	    $(R12_LOGS)/$(2)_route_$$attempt.log | head -1); \
 	  test -n "$$pin" -a $$attempt -lt 5 || exit 1; \
@@ -42,17 +53,23 @@ endef
 
 # Hold margin of the routed rounds, in ps
 R12_HOLD_MARGIN = 6
-R12_HOLD_ROUNDS = 2
+R12_HOLD_ROUNDS = 3
 
 .PHONY: r12-route r12-hold r12-final
+
+# A release run's detailed route holds about 25 GB, so no other route runs
+# beside it; it takes 12 of the machine's 15 threads, which leaves room for
+# a trial of the stages before it (about 2 GB each).
+R12_ROUTE_CORES = 12
 
 # detailed route and fill
 r12-route:
 	test -f $(R12_RESULTS)/5_1_grt.odb || $(MAKE) -f Makefile r12-groute
-	$(R12_FLOW) do-5_2_route do-5_3_fillcell
+	$(R12_FLOW) do-5_2_route do-5_3_fillcell NUM_CORES=$(R12_ROUTE_CORES)
 
-# Hold rounds, each from its own extraction: endpoints under the margin get
-# a buffer and only their nets are routed (5_4_r12_hold_N, then 5_5_r12_N),
+# Hold rounds, each from its own extraction: output ports (in front of their
+# port buffer, flow/r12/hold_ports.tcl) and register and macro pins under
+# the margin get a buffer each, and only their nets are routed (5_4_r12_hold_N, then 5_5_r12_N),
 # until a round finds nothing or R12_HOLD_ROUNDS have run.
 r12-hold:
 	test -f $(R12_RESULTS)/5_3_fillcell.odb || $(MAKE) -f Makefile r12-route

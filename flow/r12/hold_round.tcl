@@ -5,6 +5,7 @@
 # wires, so the router draws nothing else again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/eco1_procs.tcl
+source flow/r12/hold_ports.tcl
 set hold_in $::env(IOSM_R12_HOLD_IN)
 set hold_out $::env(IOSM_R12_HOLD_OUT)
 # round 1 names its buffers r12_hold<N>, a later round r12_<round>_hold<N>
@@ -34,7 +35,8 @@ global_route -start_incremental
 # stops on a division by zero unless it has run once in the session.
 legalize $block $before
 
-set hold_buffers [buffer_hold_ends $label $::env(IOSM_R12_HOLD_MARGIN)]
+set hold_buffers [r12_buffer_output_holds $label $::env(IOSM_R12_HOLD_MARGIN)]
+incr hold_buffers [buffer_hold_ends $label $::env(IOSM_R12_HOLD_MARGIN)]
 puts "$label: $hold_buffers hold buffers"
 set new_cells {}
 foreach inst [$block getInsts] {

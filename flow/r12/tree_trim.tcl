@@ -1,4 +1,6 @@
-# core_clk latency trim after the tree
+# core_clk latency trim after the tree (on placement estimates), and again
+# before the global route stage's own routing (on global routes,
+# flow/r12/pre_grt.tcl)
 # The tree builder pads shallow gated branches with chains of delay buffers
 # to match the deep ones, and overshoots: in release 1.1 the padded branches
 # were the latest sinks (runs/26_r12_respin.rst, step 1). Here the late
@@ -11,8 +13,14 @@
 # and at the end the rounds after the one with the least skew are undone.
 
 set trim_clock core_clk
+# Placement estimates after the tree; after global route the trim runs again
+# on the routes, and each round's edits are routed incrementally.
+set trim_parasitics [expr {[info exists ::env(IOSM_TRIM_PARASITICS)] ? $::env(IOSM_TRIM_PARASITICS) : "placement"}]
 set trim_window [expr {$::env(IOSM_TREE_WINDOW) * 1.0}]
 set trim_rounds 150
+# On global routes a round takes about half a minute, so the trim stops
+# there once this many rounds in a row have not beaten its best.
+set trim_stall [expr {$trim_parasitics eq "global_routing" ? 12 : $trim_rounds}]
 # A lift adds a load to a net higher in the tree, so it is allowed only onto
 # nets with few loads, near the lifted cell.
 set trim_lift_fanout 8
@@ -170,8 +178,21 @@ proc ::trim_distance {a b} {
   return [expr {(abs($dx) + abs($dy)) / $dbu}]
 }
 
+proc ::trim_begin {parasitics} {
+  if {$parasitics eq "global_routing"} {
+    global_route -start_incremental
+  }
+}
+
+proc ::trim_end {parasitics} {
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental
+  }
+  estimate_parasitics -$parasitics
+}
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -$trim_parasitics
 lassign [::trim_tree $trim_clock] nodes order
 lassign [::trim_span $nodes $order] span first_low first_high sinks arrivals first_slew
 set low $first_low
@@ -182,7 +203,7 @@ set history {}
 set best_skew [expr {$high - $low}]
 set best_round 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
-  if {$high - $low <= $trim_window} {
+  if {$high - $low <= $trim_window || $round - 1 - $best_round > $trim_stall} {
     break
   }
   set line [expr {$low + $trim_window}]
@@ -246,6 +267,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
   set changed {}
   set emptied {}
   set parents {}
+  ::trim_begin $trim_parasitics
   foreach candidate $chosen {
     lassign $candidate below_high inst extra
     switch $action {
@@ -268,7 +290,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     lappend changed $inst
   }
-  estimate_parasitics -placement
+  ::trim_end $trim_parasitics
   lassign [::trim_tree $trim_clock] new_nodes new_order
   lassign [::trim_span $new_nodes $new_order] new_span new_low new_high sinks new_arrivals new_slew
   dict incr counts $action [llength $changed]
@@ -285,6 +307,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 
 # back to the round with the least skew
 set undone 0
+::trim_begin $trim_parasitics
 foreach entry [lreverse [lrange $history $best_round end]] {
   lassign $entry action count undo
   foreach step [lreverse $undo] {
@@ -294,9 +317,6 @@ foreach entry [lreverse [lrange $history $best_round end]] {
   }
   dict incr counts $action [expr {-$count}]
   incr undone
-}
-if {$undone} {
-  estimate_parasitics -placement
 }
 
 # buffers left without loads
@@ -314,7 +334,7 @@ foreach inst [lsort -unique $buffers] {
     incr removed
   }
 }
-estimate_parasitics -placement
+::trim_end $trim_parasitics
 lassign [::trim_tree $trim_clock] nodes order
 lassign [::trim_span $nodes $order] span low high sinks arrivals last_slew
 puts [format "tree_trim: %s, %d sinks, %.1f to %.1f ps before (skew %.1f), %.1f to %.1f ps after (skew %.1f); kept %d bypasses, %d lifts, %d sizes; the last %d rounds undone; %d buffers without loads removed; worst clock slew %.1f ps before, %.1f ps after" \
