@@ -251,8 +251,10 @@ release 1.2 flow (``flow/r12/``).
      - No dummy loads; clock gates split into copies that each drive the
        registers of at most 80 um of span; after the tree, padding taken out
        and late branches lifted where no sink falls under the earliest one,
-       back to the round with the least skew (``flow/r12/tree_trim.tcl``).
-     - tree trials t0 to p5 and the routed attempts in
+       back to the round with the least skew (``flow/r12/tree_trim.tcl``);
+       the same trim again on global routes, in a session of its own before
+       the global route stage (``flow/r12/grt_trim.tcl``).
+     - tree trials t0 to p5, trials ta to tj and the routed attempts in
        ``runs/26_r12_respin.rst``; ``clock_report.py --max-skew
        core_clk:SS:60`` in ``own-checks-r12``
    * - S2
@@ -273,9 +275,10 @@ release 1.2 flow (``flow/r12/``).
        that no stage touched by 13 ps.
      - medium
      - Release 1.2's hold rounds after the detailed route buffer only the
-       endpoints under their margin and route only those buffers' nets
-       (``flow/r12/hold_round.tcl`` with the route of release 1.1's ECO).
-     - the routed attempts in ``runs/26_r12_respin.rst``
+       endpoints and output ports under their margin and route only those
+       buffers' nets (``flow/r12/hold_round.tcl`` and
+       ``flow/r12/hold_ports.tcl``, with the route of release 1.1's ECO).
+     - trial hp and the routed attempts in ``runs/26_r12_respin.rst``
    * - S4
      - Scan chain 7 carries the 40 flops that release 1.1 added, 1,016 flops
        against 976 to 977 in the other chains.

@@ -417,6 +417,69 @@ in the run of 38cc3a4, 12.3% less; that is the own check's workload, not the
 ``signoff`` figure the power goal reads, and attempt 2 lacks its hold
 rounds.
 
+Trials for attempt 3
+--------------------
+
+Each trial below ran from attempt 2's placed database (``3_place.odb`` of
+the flow variant ``r12``) in a results folder of its own, with the settings
+of attempt 2 unless named. Figures are at SS, from the trim's own log
+(``tree_trim:`` lines) and the resizer's messages.
+
+- ta: the trim run once more as a hook before the global route stage's own
+  routing, on a first global route. Its tree stage equalled attempt 2's
+  (446 to 496 ps after the trim at placement estimates, 1,413 hold
+  buffers), at 4 threads against 8. On the global routes the tree spanned
+  456.8 to 566.9 ps (110.1 ps). Each round of the trim there took about
+  half a minute, and its best round in the 57 it ran, the 44th, read 455.3
+  to 513.4 ps (58.1 ps). The run was stopped by hand, since a trim of 150
+  rounds on global routes takes over an hour.
+- tb and tc: the tree built with ``-root_buf BUFx12`` and
+  ``-sink_clustering_buffer BUFx4``, with the buffer list ``BUFx4``,
+  ``BUFx6f``, ``BUFx8``, ``BUFx12`` (tb) or ``BUFx8``, ``BUFx12`` (tc). Both
+  gave the same tree: 389.4 to 502.3 ps (112.9 ps) at placement estimates,
+  391.5 to 468.9 ps (77.4 ps) after the trim there, and 401.1 to 484.2 ps
+  (83.2 ps) on the global routes, which the trim took only to 82.1 ps.
+  Earlier, but wider than ta's, so not taken.
+- th: the trim hook of ta with a stop after 12 rounds without gain. The
+  trim ended at 62.4 ps, and the stage's own repair then stopped with
+  ``EST-0104`` (inconsistent parasitics state), as the repair after the
+  trim of trial g1 had.
+- tj: the trim in a session of its own between the tree stage and the
+  global route stage (``flow/r12/grt_trim.tcl``, ``4_1_cts.odb`` into
+  ``4_cts.odb``), with the 12-round stop. It took the tree from 456.8 to
+  566.9 ps (110.1 ps) to 456.8 to 519.2 ps (62.4 ps): 4 bypasses, 16 lifts
+  and 73 cells sized up kept, 13 rounds undone, 7 emptied buffers removed.
+  The global route stage then ran to its end with setup repaired 20 ps
+  beyond zero and slew 20% inside its limit: 30 slew and 1 capacitance
+  misses mended by 14 resized cells and 59 buffers in 27 nets, 2 setup
+  endpoints resized, and 62 hold endpoints with 59 hold buffers, against
+  672 in attempt 2, whose tree had not been trimmed on routes. Both
+  sessions took 892 s at 8 threads. Rounds with lifts made the tree wider
+  on global routes as often as not (519.3 to 542.0 ps at round 9).
+- Slews on tj's trimmed tree at global route, SS (a probe outside the
+  repository, ``slew_max`` of every input pin on a clock): 58 pins over
+  100 ps. The worst is the input of ``clkbuf_leaf_2_core_clk``, a
+  ``BUFx8`` on the trunk, at 157 ps (arrival 249 ps); then the inputs of
+  the buffers under ``gates[10]`` (126 ps) and of the 16 ``BUFx6f`` that
+  one copy of ``gates[4]`` drives (122 to 124 ps), and the 9 SRAM clock
+  pins behind their own gates (121 to 123 ps).
+- Clock-pin slew at TT on attempt 2's extracted database (the same kind of
+  probe, with the TT Liberty): register clock pins at most 55.3 ps
+  (``cutter.address_high_next[34]``), and 77.4 to 79.3 ps at the 9 SRAM
+  clock pins that ``ICGx2`` gates drive from 44 to 102 um away. Release
+  1.1's final database has the same gates at the same distances from their
+  SRAMs (45 to 104 um). ``signoff``'s limit is 60 ps at TT; its verdict on
+  release 1.2 comes from the release run.
+- hp: the routed hold round with output ports (``flow/r12/hold_ports.tcl``)
+  on attempt 2's routed database: 191, 109 and 23 output ports buffered in
+  three passes and 21 register pins, 555 nets to route; the worst hold
+  after it read +6.00 ps at the margin, on estimates for the new nets. The
+  round's route was not run.
+
+Attempt 3 is the release run of c52fd50, which has the trim of tj, the
+hold rounds of hp (three at most), the global route stage's margins of tj
+and the detailed route on 12 threads.
+
 Release 1.1 against release 1.2
 -------------------------------
 
@@ -489,8 +552,8 @@ Not done, and weaknesses
   long wires from the unit gates to their split copies far faster than the
   extraction does. The next attempt is judged at global-route parasitics,
   and keeps strong buffers on the upper levels of the tree, since the
-  clock slew on the global routes of attempt 2's tree reached 176 ps at SS,
-  against ``signoff``'s 60 ps at TT.
+  clock slew on the global routes of attempt 2's tree reached 176 ps at SS
+  inside the tree (``signoff`` limits the clock pins' slew to 60 ps at TT).
 - Setup misses by 4.4 ps at SS and 16 pins miss the 320 ps slew limit at
   SS on attempt 2's routed database, and neither is the hold rounds' to
   mend. The hold rounds skip output ports, so the ``sub_sqe`` outputs keep

@@ -45,3 +45,7 @@ release 1.2 trial t0 (release 1.1's tree settings),clock tree,,,,,,,"6761197 tre
 release 1.2 trial t6,clock tree,,,,,,,"6761197 gates split at 80 um, no dummy loads, trim with lifts, delay cells for hold: core_clk 384 to 425 ps at SS (skew 41) at placement estimates; 1,146 hold buffers (runs/26_r12_respin.rst)"
 release 1.2 attempt 1,global route,,,,0,,,"6761197 make r12-final from synthesis: core_clk 389 to 461 ps (skew 72) at placement estimates; 1,310 + 164 hold buffers; detailed route stopped by hand after 25 min for memory (runs/26_r12_respin.rst)"
 release 1.2 attempt 2,detailed route,-4.4,,-21.9,0,0,6862,"673e861 from attempt 1's placement, BUFx4 and BUFx6f tree: core_clk 399 to 524 ps at SS (skew 125) extracted, 50 ps at placement estimates; 49,035 cells without 490 spares, 2,085 hold buffers; stopped before its hold rounds; figures from the flow's extraction, not signoff (runs/26_r12_respin.rst)"
+release 1.2 trial ta (trim hook before global route),global route,,,,,,,"uncommitted, 673e861 with the trim run again on a first global route: 456.8 to 566.9 ps at SS (110.1) on global routes, best round 455.3 to 513.4 ps (58.1) in 57 rounds of about 30 s; stopped by hand (runs/26_r12_respin.rst)"
+release 1.2 trial tb (root BUFx12),global route,,,,,,,"uncommitted, root_buf BUFx12 and sink buffer BUFx4: 391.5 to 468.9 ps at SS (77.4) after the trim at placement estimates, 83.2 ps on global routes and 82.1 after the trim there; not taken (runs/26_r12_respin.rst)"
+release 1.2 trial tj (trim in its own session),global route,,,,0,,,"flow of c52fd50 before its commit: trim on global routes 110.1 to 62.4 ps at SS (456.8 to 519.2 ps); global route stage 59 hold buffers (672 in attempt 2), 2 setup endpoints resized; 892 s (runs/26_r12_respin.rst)"
+release 1.2 trial hp (hold round with output ports),ECO hold rounds,,,6.0,,,,"flow of c52fd50 before its commit, on attempt 2's routed database: 323 output ports and 21 register pins buffered, 555 nets to route, worst hold +6.0 ps on estimates for the new nets; not routed (runs/26_r12_respin.rst)"

@@ -205,11 +205,13 @@ changed, and why, is in `runs/26_r12_respin.rst`:
   `BUFx6f` only, after the clock gates whose registers spread widest are
   split into copies near their registers; after the tree, the builder's
   padding is taken out and late branches are lifted where no sink falls
-  under the earliest one (`flow/r12/tree_trim.tcl`);
+  under the earliest one (`flow/r12/tree_trim.tcl`), and the same trim runs
+  again on global routes, in a session of its own before the global route
+  stage (`flow/r12/grt_trim.tcl`);
 - no port balance hook; delay cells for the hold repair after the tree;
   scan chains stitched from release 1.2's own netlist and reordered along
-  the tree; hold rounds after the detailed route that route only their own
-  nets;
+  the tree; hold rounds after the detailed route that buffer endpoints and
+  output ports under their margin and route only their own nets;
 - 49 groups of ten spare cells (`flow/r12/spares.tcl`).
 
 Its sign-off configuration is `signoff/iosm_r12.toml` (the locked limits,
