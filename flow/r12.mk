@@ -51,9 +51,11 @@ define r12_route
 	done
 endef
 
-# Hold margin of the routed rounds, in ps
+# Hold margin of the routed rounds, in ps. A round's route can move an
+# endpoint that it did not touch by 8 ps (attempt 3, runs/26_r12_respin.rst),
+# so the rounds go on until one finds nothing, five at most.
 R12_HOLD_MARGIN = 6
-R12_HOLD_ROUNDS = 3
+R12_HOLD_ROUNDS = 5
 
 .PHONY: r12-route r12-hold r12-final
 
@@ -86,6 +88,7 @@ r12-hold:
 	  $(MAKE) --no-print-directory -f Makefile r12-hold-route \
 	    R12_ROUTE_IN=5_4_r12_hold_$$round R12_ROUTE_OUT=5_5_r12_$$round || exit 1; \
 	  stage=5_5_r12_$$round; \
+	  test $$round = $(R12_HOLD_ROUNDS) && echo "r12-hold: round $$round buffered endpoints, and no round read its route"; \
 	done; \
 	echo "r12-hold: $$stage is the routed database"; \
 	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_route.odb; \

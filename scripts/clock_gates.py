@@ -70,6 +70,9 @@ def walk(block, clock):
                 gates[gate]["buffers"] += 1
                 todo += [(n, gate, level + 1) for n in outputs]
             else:
+                # a sink is placed at its pin: a macro's origin lies far from its clock pin
+                box = term.getBBox()
+                x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
                 gates[gate]["sinks"].append({"pin": plain(term.getName()), "cell": master,
                                              "macro": inst.getMaster().isBlock(),
                                              "x": x / units, "y": y / units, "levels": level})

@@ -14,6 +14,16 @@ set label [expr {$round == 1 ? "r12" : "r12_$round"}]
 load_design $hold_in.odb $hold_in.sdc
 set block [ord::get_db_block]
 
+# The SDC's port budgets take as reference the register nearest the mean
+# clock arrival when the SDC is read (at_mean_arrival), so the SDC is read
+# with the extraction in place, and the extraction again after it, since a
+# load that the SDC sets after the parasitics is timed wrongly until they
+# are read again. Read before the extraction, as in attempt 3's rounds, the
+# budgets took another reference, and the rounds read input port hold at SS
+# 19 ps better than signoff did (runs/26_r12_respin.rst).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$hold_in.spef
+}
 unset_path_exceptions -setup -hold -from [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(IOSM_SDC)
