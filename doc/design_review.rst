@@ -256,7 +256,8 @@ release 1.2 flow (``flow/r12/``).
        the global route stage (``flow/r12/grt_trim.tcl``).
      - tree trials t0 to p5, trials ta to tj and the routed attempts in
        ``runs/26_r12_respin.rst``; ``clock_report.py --max-skew
-       core_clk:SS:60`` in ``own-checks-r12``
+       core_clk:SS:60`` in ``own-checks-r12``, which failed in attempt 3
+       (the release run of c52fd50) at 62.1 ps: open
    * - S2
      - The port registers are pulled into their window by the post-tree
        balancing hook, and hold repair places about 5,100 buffers, a tenth
@@ -268,7 +269,8 @@ release 1.2 flow (``flow/r12/``).
        chain of ``BUFx2``; scan chains reordered along the tree.
      - tree trials t3, t4 and t6, and the routed attempts in
        ``runs/26_r12_respin.rst``; ``cell_classes.py --max-hold-buffers
-       2500`` in ``own-checks-r12``; ``signoff`` clocks (port window)
+       2500`` in ``own-checks-r12`` (attempt 3: 1,517); ``signoff`` clocks
+       (attempt 3: port skew 26.6 ps against 58.8)
    * - S3
      - Both routed stages after the detailed route route every signal wire
        again, about an hour each, and a re-route moved hold at an endpoint
@@ -279,6 +281,7 @@ release 1.2 flow (``flow/r12/``).
        buffers' nets (``flow/r12/hold_round.tcl`` and
        ``flow/r12/hold_ports.tcl``, with the route of release 1.1's ECO).
      - trial hp and the routed attempts in ``runs/26_r12_respin.rst``
+       (attempt 3: rounds of 77, 2 and 2 nets; hold missed at SS, open)
    * - S4
      - Scan chain 7 carries the 40 flops that release 1.1 added, 1,016 flops
        against 976 to 977 in the other chains.
@@ -287,7 +290,8 @@ release 1.2 flow (``flow/r12/``).
        placement, and reorders each along the built tree with lockup
        latches where a chain changes clock (``flow/r12/scan_order.tcl``).
      - ``scan_shift_sim.py --max-spread 1`` in ``own-checks-r12``; the
-       routed attempts in ``runs/26_r12_respin.rst``
+       routed attempts in ``runs/26_r12_respin.rst`` (attempt 3: 981 and
+       982 flops)
    * - S5
      - The layout has no spare cells, so no later fix can be metal-only.
      - low
@@ -296,4 +300,5 @@ release 1.2 flow (``flow/r12/``).
        outside the macros' halos and the sensor's, inputs tied, outputs
        open, not on a chain (``flow/r12/spares.tcl``).
      - ``cell_classes.py --spare-percent 0.8:1.5`` in ``own-checks-r12``;
-       the routed attempts in ``runs/26_r12_respin.rst``
+       the routed attempts in ``runs/26_r12_respin.rst`` (attempt 3: 490
+       spare cells, 1.01%)

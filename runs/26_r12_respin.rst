@@ -12,9 +12,10 @@ own checks are the list ``own-checks-r12`` (``doc/checks.rst``).
 
 This record gives the reading of release 1.1's final database that set the
 plan, the plan, the trials at the tree stage, the routed attempts, and
-release 1.1 against release 1.2. Release 1.2 is not signed off: attempt 2
-was stopped after its detailed route, with its tree far over the skew goal
-(Routed attempts).
+release 1.1 against release 1.2. Release 1.2 is not signed off. Attempt 3,
+the clean-clone run of c52fd50, met the power goal (12.79 mW against at
+most 13.21) and the setup goal (+47.6 ps), and failed hold at SS by 6.5 ps
+at 4 endpoints and the ``core_clk`` skew goal by 2.1 ps (Attempt 3).
 
 Reading of release 1.1
 ----------------------
@@ -117,9 +118,13 @@ every sink; SRAM clock pins 454 to 532 ps, the 124 ungated flops 519 to
   box of 54 by 200 um) spans 423 to 480 ps inside its own branch (57 ps),
   ``_80650_`` and ``_80678_`` (302 and 305 registers) 39 and 38 ps.
 
-The 17 SRAM wrapper gates, each with one SRAM clock pin, sit 35 to 104 um
-from their SRAM, and each drives that wire alone. No sink has an intended
-latency.
+The 9 SRAMs with one clock pin each hang on a wrapper gate of their own,
+an ``ICGx2`` 3 to 8 um from the pin, which drives the pin's 25 fF alone;
+the 8 register files' two clock pins each hang on a ``BUFx8`` of the tree
+3 to 4 um away (a probe outside the repository, gate or buffer to pin). An
+earlier text here gave 35 to 104 um: ``scripts/clock_gates.py`` measured
+from a macro's origin, not from its pin, and now measures from the pin.
+No sink has an intended latency.
 
 Hold buffers by the cause of their path (``hold_report.py --causes``, each
 buffer's worst hold path with both clock paths read again; 5,147 in all):
@@ -466,106 +471,321 @@ of attempt 2 unless named. Figures are at SS, from the trim's own log
 - Clock-pin slew at TT on attempt 2's extracted database (the same kind of
   probe, with the TT Liberty): register clock pins at most 55.3 ps
   (``cutter.address_high_next[34]``), and 77.4 to 79.3 ps at the 9 SRAM
-  clock pins that ``ICGx2`` gates drive from 44 to 102 um away. Release
-  1.1's final database has the same gates at the same distances from their
-  SRAMs (45 to 104 um). ``signoff``'s limit is 60 ps at TT; its verdict on
-  release 1.2 comes from the release run.
+  clock pins, each on its own ``ICGx2`` gate 2 to 3 um away, which drives
+  the pin's 25 fF. Release 1.1's final database has the same gates 3 to
+  8 um from the same pins. ``signoff``'s limit is 60 ps at TT; its verdict
+  on release 1.2 comes from the release run.
 - hp: the routed hold round with output ports (``flow/r12/hold_ports.tcl``)
   on attempt 2's routed database: 191, 109 and 23 output ports buffered in
   three passes and 21 register pins, 555 nets to route; the worst hold
   after it read +6.00 ps at the margin, on estimates for the new nets. The
   round's route was not run.
 
+- Where the tree of tj stands on global routes (a probe outside the
+  repository, global route and ``estimate_parasitics -global_routing`` on
+  tj's trimmed tree): the latest 200 of its 7,401 register clock pins are
+  ``issue`` registers under the buffers of the unit gates ``_43081_``,
+  ``_43082_`` and ``_43085_`` and the copies of ``_43079_`` (516.7 to
+  520.9 ps for the latest 40, all ``issue.reissue_command``), and the
+  earliest an SRAM clock pin (454.1 ps) and the ``cutter.held_desc``
+  registers under the copy ``_43087__part5`` (456.8 to 459.8 ps).
+
+Two more trials ran beside attempt 3's first stages, at 2 threads each,
+with the flow of c52fd50 (``make r12-cts r12-groute``):
+
+- tk, ``-root_buf BUFx12``: the builder took ``BUFx12`` for 903 of the
+  tree's buffers (337 um2 of tree cells against 227 in tj); 400.5 to
+  506.7 ps (106.2 ps) at placement estimates, 73.3 ps after the trim there,
+  and 86.6 ps on global routes, which the trim there did not narrow.
+- tl, ``-tree_buf BUFx8``: 143 ``BUFx8``, 52 ``BUFx12`` and 21 ``BUFx16f``
+  above 1,363 ``BUFx4`` (230 um2 of tree cells); 54.2 ps after the trim at
+  placement estimates, and 454.3 to 515.7 ps (61.4 ps) on global routes
+  before the trim there, whose 12 rounds kept nothing; worst slew inside
+  the tree 134 ps against 176 ps in tj. 1,259 hold buffers at the tree
+  stage and 81 at global route (tj: 1,413 and 59).
+
 Attempt 3 is the release run of c52fd50, which has the trim of tj, the
 hold rounds of hp (three at most), the global route stage's margins of tj
 and the detailed route on 12 threads.
 
+Attempt 3: the release run of c52fd50
+-------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of c52fd50,
+in one piece, with nothing beside it but the trials tk and tl (2 threads
+each) in its first hour and short probes of this record:
+
+.. code-block:: text
+
+   git clone <checkout> clone_c52fd50; cd clone_c52fd50; git checkout c52fd50
+   make signoff SIGNOFF_ARGS=--record      # an empty build folder of its own
+   start 03:13:08, end 06:25:43 UTC, exit 2 after 11555 s (3 h 12 min 35 s)
+
+.. list-table:: Stages of attempt 3 (wall clock, from the flow's logs)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 9 min 22 s
+     - the tree stage then gave attempt 2's figures to the 0.1 ps
+   * - tree stage with the trim on placement estimates
+     - 11 min 40 s
+     - 438.3 to 577.6 ps before the trim, 445.9 to 496.0 ps (50.1 ps)
+       after it; 1,413 hold buffers (delay cells)
+   * - trim on global routes (``flow/r12/grt_trim.tcl``)
+     - 9 min 38 s
+     - 456.8 to 566.9 ps (110.1 ps) to 456.8 to 519.2 ps (62.4 ps), as in
+       trial tj
+   * - global route stage
+     - 6 min 0 s
+     - 0 overflow; 59 hold buffers
+   * - detailed route (12 threads)
+     - 64 min 10 s
+     - 0 violations; extracted: setup +47.55 ps, hold -1.06 ps at SS and
+       -3.75 ps at FF (``ingress.entries[0][5]``), no slew miss
+   * - hold round 1: extraction, 43 buffers (42 register pins, then 1),
+       route of 77 nets
+     - 21 min 1 s
+     - setup +47.63 ps, hold +5.42 ps
+   * - hold round 2: 1 buffer, 2 nets
+     - 18 min 9 s
+     - hold -1.65 ps at FF (``response_send.data[6]``), an endpoint the
+       round had not touched
+   * - hold round 3: 1 buffer, 2 nets
+     - 18 min 19 s
+     - no round after it reads the result
+   * - final stage
+     - 3 min 26 s
+     -
+   * - views, ``signoff`` (``-j 12``), own checks, four-state run, pins
+     - 30 min 32 s
+     - see below
+
+No output port fell under the rounds' margin, so ``hold_ports.tcl``
+buffered nothing. The detailed route took 64 min at 12 threads against
+90 min at 8 in attempt 2.
+
+``signoff run signoff/iosm_r12.toml`` on it:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 33 items passed
+         hold/func/SS   -0.006471 ns, host_sqe_data[1] to ingress.entries[0][1]$_DFFE_PP_/D; 4 of 17503 endpoints miss, by 0.01193 ns in all
+         hold/func/TT   -0.000136 ns, the same path; 1 endpoint
+         (shift: the same two items)
+   FAIL  goals        8 of 9 items passed
+         pass std_cell_power_mw 12.792 (at most 13.21)
+         pass setup_slack_ns 0.04763 (at least 0.0279)
+         fail hold_slack_ns -0.006471 (at least 0.0047)
+   PASS  clocks       22 of 22: clock pin slew 56.688 ps at TT (at most 60); port skew core_clk 26.6 ps at SS (at most 58.8)
+   PASS  electrical, routing, drc, ir, lvs, power, equiv, rtl, gatesim, bench, coverage, mutants and the rest
+   SIGNOFF FAIL iosm_r12 (not signed off): 25 passed; failed: slack, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of release 1.2, in the same run:
+
+.. code-block:: text
+
+   scan_shift_sim: PASS, 8 chains of 981 to 982 flops (7854 in all) shift 256 bits each, spread 1 (limit 1)
+   power_ratio: PASS, standard-cell idle power 8.1% of full load (1.381 over 17.136 mW at TT; limit 15%)
+   vt_share: PASS, SLVT 7.4% of 48963 cells (limit 32%), 6.1% of their area; LVT 45324, SLVT 3639
+   utilization: PASS, 51.9% of the 34970 um2 core (target 53 +- 3 points); cells 6826, taps 210, macros 11105 um2
+   clock_report: FAIL, core_clk SS skew 62.1 ps over 60 ps
+   sensor_pins: PASS, worst slack at SS and FF: capture hold 1747 ps, capture setup 7671 ps, input hold 17 ps, input setup 8895 ps
+   placed_cells: PASS, 48473 standard cells without spares, taps, fill and decap (limit 50000); 490 spare cells apart
+   hold_buffers: PASS, 1517 hold buffers (limit 2500), 151.7 um2; hold* 1472, r12_2_hold* 1, r12_3_hold* 1, r12_hold* 43
+   spare_cells: PASS, 490 spare cells in 49 groups, 1.01% of the 48473 other standard cells (limit 0.8 to 1.5%), 57.2 um2
+   own checks of release 1.2: 1 of 9 failed
+   XPROP PASS
+   lef_pins: PASS, all 1557 pins equal
+
+``--record`` wrote the 25 figures of ``iosm_r12`` to ``runs/signoff.csv``
+(copied from the clone; the clone's work tree had no other change).
+``--release`` was not run, since the verdict is FAIL, and the views of
+attempt 3 were written but not read back at a top.
+
+Causes of the two misses:
+
+- Hold at SS. The rounds read the SDC before the extraction, and the
+  SDC's port budgets take as their reference the register nearest the
+  mean clock arrival at the time the SDC is read (``at_mean_arrival``).
+  The flow's report after round 2 read ``ingress.entries[0][1]`` at
+  +12.20 ps at SS; ``signoff``, one corner a session with its own
+  extraction, read -6.47 ps on the final database. A round on the final
+  database of attempt 3 with the extraction read before and after the SDC
+  (trial hq, this checkout's build, the clone's ``5_5_r12_3.odb`` with its
+  final SPEF) read the worst hold at -5.61 ps and found 16 endpoints
+  under the 6 ps margin, where round 3 had found one. The rounds also
+  stop after their third: round 2 buffered ``response_send.data[7]``
+  (+5.42 ps at FF), and its route moved the neighbouring endpoint
+  ``response_send.data[6]``, which it did not touch, from over +6.5 ps to
+  -1.65 ps; round 3 buffered that one, and nothing read the database
+  after round 3's route.
+- ``core_clk`` skew. 62.1 ps at SS on the final database (401 to 463 ps,
+  mean 426), 59 ps over the flops alone; the latest sinks are the SRAM
+  clock pins of ``commands.g_bank[0]`` and ``[1]`` (463.5 and 462.5 ps,
+  120 ps of slew at SS), each on its own ``ICGx2`` 2 to 3 um away, which
+  drives the pin's 25 fF.
+  On the global routes the trim read that SRAM pin at 496 ps, under its
+  line of 497 ps (the earliest sink plus the 40 ps window), so it did not
+  size that gate. A probe on the final database (STA at SS with the final
+  SPEF, no layout change) with ``ICGx4`` in all 9 SRAM wrapper gates put
+  those two pins at 435.9 and 435.1 ps (slew 62 to 64 ps), but
+  ``descriptors.g_bank[1].g_half[1]`` at 375.7 ps, under the earliest flop
+  (401 ps), so only the late SRAM gates may be sized.
+
+Other figures of the final database (``scripts/clock_report.py
+--breakdown``, ``scripts/cell_classes.py`` with the power table of this
+``signoff`` run):
+
+.. code-block:: text
+
+   core_clk SS 401 to 463 ps (mean 426), skew 62; FF 222 to 263 (mean 242), 41
+   fabric_clk SS 184 to 211 (mean 194), skew 28; FF 17      ref_clk SS 219 to 251 (mean 244), 32; FF 18
+   standard cells 12.792 mW at TT: internal 7.731, switching 4.954, leakage 0.107
+     clock network 3.699, registers 4.733, combinational 4.359 (signoff groups)
+     by class: clock buffers and gates 3.699 (1,764 cells), flops 4.733 (7,857),
+     logic 2.383 (34,109), repair and port buffers 1.791 (3,226), hold buffers 0.184 (1,517),
+     spare cells 0.000 (490), port balance 0 (0)
+   IR drop VDD 0.90%, VSS 1.58%, VDDA 0.02%; DRC 0 (74,620 stock markers not judged)
+
 Release 1.1 against release 1.2
 -------------------------------
 
-Release 1.2 has no signed-off database yet. The table sets release 1.1's
-signed-off figures (``runs/25_release_run.rst``, and the reading above)
-against attempt 2's routed database before its hold rounds, read by the
-flow's extraction and the own scripts, not by ``signoff``.
+Release 1.2 has no signed-off database. The table sets release 1.1's
+signed-off figures (``runs/25_release_run.rst``, and the reading above;
+clock trees from ``scripts/clock_report.py`` on release 1.1's rebuilt final
+database) against attempt 3's final database, from its ``signoff`` run and
+own checks, which judged it not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (run of 38cc3a4)
-     - Release 1.2, attempt 2 before the hold rounds
+     - Release 1.2, attempt 3 (run of c52fd50)
      - Goal
-   * - ``core_clk`` skew at SS, every sink
-     - 138 ps
-     - 125 ps
-     - at most 60 ps
-   * - ``core_clk`` insertion at SS, mean and latest
-     - 504 and 560 ps
-     - 436 and 524 ps
-     - no later than release 1.1
-   * - ``core_clk`` skew at FF
-     - 79 ps
-     - 87 ps
-     - 
-   * - ``fabric_clk`` and ``ref_clk`` skew at SS
-     - 27 and 44 ps
-     - 26 and 31 ps
-     - no worse than release 1.1
-   * - Setup, worst
-     - +27.9 ps
-     - -4.4 ps at SS
+   * - Setup WNS func SS / TT / FF
+     - +27.9 / +213.2 / +285.6 ps
+     - +47.6 / +210.7 / +282.7 ps
      - at least +27.9 ps
-   * - Hold, worst
-     - +5.07 ps at FF
-     - -21.9 ps at FF, before the hold rounds
+   * - Setup WNS shift SS / TT / FF
+     - +640.6 / +790.0 / +874.0 ps
+     - +784.6 / +908.9 / +977.5 ps
+     -
+   * - Hold WNS func and shift SS / TT / FF
+     - +13.8 / +11.2 / +5.1 ps
+     - -6.5 / -0.1 / +2.0 ps
      - at least +4.7 ps
+   * - TNS
+     - 0
+     - setup 0; hold -11.9 ps at SS (4 endpoints), -0.1 ps at TT (1)
+     -
+   * - Standard-cell power at TT, sign-off workload
+     - 14.675 mW (clock network 5.240, registers 4.727, combinational
+       4.708; internal 9.287, switching 5.278, leakage 0.110)
+     - 12.792 mW (3.699, 4.733, 4.359; internal 7.731, switching 4.954,
+       leakage 0.107), 12.8% less
+     - at most 13.21 mW
+   * - ``power_mw``, ``macro_power_mw`` (estimates)
+     - 65.49, 50.81 mW
+     - 63.61, 50.81 mW
+     -
    * - Placed cells, spares apart
      - 52,899
-     - 49,035
+     - 48,473
      - at most 50,000
+   * - Logic, flops, clock tree and gates, hold, port balance, repair and
+       port buffers
+     - 34,342; 7,857; 2,125; 5,147; 172; 3,256
+     - 34,109; 7,857; 1,764; 1,517; 0; 3,226
+     -
    * - Hold buffers
-     - about 5,100
-     - 2,085, before the hold rounds
+     - 5,147
+     - 1,517 (1,413 tree stage, 59 global route, 45 routed rounds)
      - at most 2,500
    * - Spare cells
      - none
-     - 490 (1.0%)
+     - 490 in 49 groups, 1.01%
      - about 1%
+   * - ``core_clk`` at SS: insertion, mean, skew
+     - 423 to 560 ps, 504, 137.9 ps
+     - 401 to 463 ps, 427, 62.1 ps
+     - skew at most 60 ps; mean and latest no later than 1.1
+   * - ``core_clk`` at FF
+     - 252 to 331 ps, 78.5 ps
+     - 222 to 263 ps, 40.9 ps
+     -
+   * - ``fabric_clk`` SS / FF skew
+     - 27.4 / 16.1 ps (180 to 207 ps at SS)
+     - 27.8 / 16.9 ps (184 to 211 ps at SS)
+     - no worse than 1.1 at SS
+   * - ``ref_clk`` SS / FF skew
+     - 43.7 / 19.8 ps
+     - 31.5 / 18.4 ps
+     - no worse than 1.1 at SS
+   * - Clock pin slew at TT, port skew ``core_clk`` at SS
+     - 55.5 ps, 39.5 ps
+     - 56.7 ps, 26.6 ps
+     -
    * - Scan chain lengths
      - 976 to 1,016
      - 981 and 982
      - within one flop
-   * - Standard-cell power at TT, sign-off workload
-     - 14.68 mW
-     - not measured by ``signoff``; 17.305 against 19.738 mW (12.3% less)
-       by ``scripts/power_ratio.py``'s workload
-     - at most 13.21 mW
+   * - DRC (stock markers not judged), IR drop VDD / VSS / VDDA
+     - 0 (74,274), 0.91 / 1.58 / 0.02%
+     - 0 (74,620), 0.90 / 1.58 / 0.02%
+     -
+   * - Idle ratio, SLVT share, utilization
+     - 7.9%, 6.2%, 52.8%
+     - 8.1%, 7.4%, 51.9%
+     -
+   * - Die area
+     - 35,805 um2
+     - 35,805 um2
+     -
+   * - Run
+     - 5 h 18 min for both releases; the ECO 39 min
+     - 3 h 13 min, from synthesis to the own checks
+     -
 
 Not done, and weaknesses
 ------------------------
 
-- Release 1.2 is not signed off, and no clean-clone run of it has been
-  made. Attempt 2 stopped after its detailed route; its hold rounds, final
-  stage, views, ``signoff`` run and own checks did not run.
-- The tree fails its goal: 125 ps at SS after the detailed route. The trim
-  and the tree settings were judged at placement estimates, which read the
-  long wires from the unit gates to their split copies far faster than the
-  extraction does. The next attempt is judged at global-route parasitics,
-  and keeps strong buffers on the upper levels of the tree, since the
-  clock slew on the global routes of attempt 2's tree reached 176 ps at SS
-  inside the tree (``signoff`` limits the clock pins' slew to 60 ps at TT).
-- Setup misses by 4.4 ps at SS and 16 pins miss the 320 ps slew limit at
-  SS on attempt 2's routed database, and neither is the hold rounds' to
-  mend. The hold rounds skip output ports, so the ``sub_sqe`` outputs keep
-  their -21.9 ps at FF.
-- Global route's hold repair uses ``BUFx2`` (672 in attempt 2), since the
-  delay cells are freed for the tree stage only.
+- Release 1.2 is not signed off, and nothing of it is released. Its one
+  clean-clone run, attempt 3, gave SIGNOFF FAIL: hold at SS and TT
+  (``slack``) and the hold goal. Its views were not read back and
+  ``--release`` was not run. ``signoff/pending`` has no row for release
+  1.2, since the run failed a limit, not only goals.
+- The hold rounds of c52fd50 read the constraints before the extraction
+  (cause above). 18f2ae3 reads them after it and lets the rounds run until
+  one finds nothing; a clean-clone run of it has not been made.
+- ``core_clk`` skew misses its goal in all three attempts: 72 ps (attempt
+  1, placement estimates), 125 ps (attempt 2, extracted) and 62.1 ps
+  (attempt 3, final database). The latest sinks of attempt 3 are two SRAM
+  clock pins on ``ICGx2`` gates; sizing such gates on the extraction is
+  tried below (trial hr), not yet in a clean-clone run.
+- ``fabric_clk`` skew at SS is 27.8 ps against release 1.1's 27.4 ps, 0.4 ps
+  worse, so that goal is missed too. The fabric tree is built with the same
+  ``BUFx4`` and ``BUFx6f`` list (64 buffers against 87 in release 1.1), and
+  the trim treats ``core_clk`` only.
+- A route of a round's few nets moves endpoints that the round did not
+  touch, by up to 8 ps of hold (``response_send.data[6]``, attempt 3).
+- The flow's own timing reports in the routed rounds hold both corners in
+  one session, and choose one reference register for the port budgets at
+  both; ``signoff`` chooses one at each corner. On attempt 3's final
+  database the two read the worst hold 0.9 ps apart (trial hq).
+- The trim stops on global routes after 12 rounds without gain; trial ta
+  found its best round (58.1 ps) at the 44th, attempt 3 ended at 62.4 ps.
+- Global route's hold repair uses ``BUFx2``, since the delay cells are freed
+  for the tree stage only.
 - The flow's power recovery stops with two corners loaded, so no downsizing
-  or threshold-voltage swap was tried.
+  or threshold-voltage swap was tried; the power goal was met without it.
 - The power figures of the trials come from a probe outside the repository
-  and from ``scripts/power_ratio.py`` at placement estimates; none is a
-  ``signoff`` figure.
-- Memory: a full detailed route of this block holds up to 25 GB, and so
+  and from ``scripts/power_ratio.py`` at placement estimates; only
+  attempt 3's are ``signoff`` figures.
+- Memory: a full detailed route of this block holds up to 26 GB, and so
   does the route of release 1.1's ECO, so two of them cannot run side by
   side on this 47 GB machine; one attempt at that ended with the ECO's
   route killed (exit 137).

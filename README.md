@@ -225,16 +225,30 @@ only `eco/eco1.mk` changed, by a new target of its own
 (`eco1-restore-bad`), and the Makefile includes `flow/r12.mk`, which sets
 no exported variable.
 
-Release 1.2 is not signed off. Its first two attempts are in
-`runs/26_r12_respin.rst`. Attempt 2, routed, had 49,035 placed cells
-without its 490 spare cells (1.0%), 2,085 hold buffers before its hold
-rounds and 8 scan chains of 981 or 982 flops, all within their goals, but
-its `core_clk` skew at SS is 125 ps after extraction against the goal of
-60 ps (50 ps at placement estimates), setup misses by 4.4 ps at SS, and 16
-pins miss the slew limit. It was stopped after its detailed route, so its
-hold rounds, `signoff` run, own checks and views have not run, and no
-clean-clone run of release 1.2 has been made. Nothing of release 1.2 is
-released; releases 1.0 and 1.1 stand as declared above.
+Release 1.2 is not signed off, and nothing of it is released; releases
+1.0 and 1.1 stand as declared above. Its attempts are in
+`runs/26_r12_respin.rst`. Attempt 3 is one clean-clone `make signoff
+SIGNOFF_ARGS=--record` of c52fd50 (3 h 13 min). `signoff` gave SIGNOFF FAIL
+for `iosm_r12`: 25 checks passed, and `slack` and `goals` failed on one
+cause, hold at SS: 4 endpoints miss, the worst by 6.47 ps on a path from
+the input `host_sqe_data[1]` (-0.14 ps at TT, at one endpoint). The run met the other goals that `signoff`
+reads: standard-cell power 12.79 mW at TT against at most 13.21 (release
+1.1: 14.68), and setup +47.6 ps against at least +27.9. Eight of the nine
+own checks of release 1.2 passed:
+
+- 48,473 placed cells without the 490 spare cells (1.01%);
+- 1,517 hold buffers;
+- chains of 981 and 982 flops.
+
+The ninth failed: `core_clk` skew is 62.1 ps at SS against 60. The
+four-state run and the pin compare passed.
+
+Two causes are known. The routed hold rounds read the constraints before
+the extraction, so their port budgets took another reference register than
+`signoff`'s; c52fd50's successor reads them after it, and a round so made
+on attempt 3's database found the misses. The latest sinks of the tree are
+two SRAM clock pins on `ICGx2` gates. Attempt 3's views were written but
+not read back, and `--release` was not run.
 
 ## Documents
 
