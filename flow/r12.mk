@@ -53,8 +53,10 @@ endef
 
 # Hold margin of the routed rounds, in ps. A round's route can move an
 # endpoint that it did not touch by 8 ps (attempt 3, runs/26_r12_respin.rst),
-# so the rounds go on until one finds nothing, five at most.
-R12_HOLD_MARGIN = 6
+# so the rounds go on until one finds nothing, five at most. With a margin
+# of 6 ps, signoff read +4.55 ps at FF after such a round (trial hr) against
+# the goal of +4.7 ps, so the margin is 8 ps.
+R12_HOLD_MARGIN = 8
 R12_HOLD_ROUNDS = 5
 
 .PHONY: r12-route r12-hold r12-final

@@ -16,4 +16,10 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set ::env(IOSM_TRIM_PARASITICS) global_routing
 source flow/r12/tree_trim.tcl
+# fabric_clk too: in attempt 3 its skew was 27.8 ps at SS against 27.4 ps
+# in release 1.1 (runs/26_r12_respin.rst), under the 40 ps window, so it
+# gets a window of its own
+set ::env(IOSM_TRIM_CLOCK) fabric_clk
+set ::env(IOSM_TRIM_WINDOW) 20
+source flow/r12/tree_trim.tcl
 write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/eco1_procs.tcl
 source flow/r12/hold_ports.tcl
+source flow/r12/sram_gates.tcl
 set hold_in $::env(IOSM_R12_HOLD_IN)
 set hold_out $::env(IOSM_R12_HOLD_OUT)
 # round 1 names its buffers r12_hold<N>, a later round r12_<round>_hold<N>
@@ -44,6 +45,17 @@ global_route -start_incremental
 # insert_buffer legalizes each buffer through the detailed placer, which
 # stops on a division by zero unless it has run once in the session.
 legalize $block $before
+
+# Gates of single SRAMs later than every register are sized up first, since
+# hold depends on their clock (flow/r12/sram_gates.tcl). A sized gate may
+# need a site more, so it is placed again like a new cell.
+set sized [r12_size_sram_gates $label]
+puts "$label: [llength $sized] SRAM gates sized up"
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] in $sized} {
+    dict unset before [$inst getName]
+  }
+}
 
 set hold_buffers [r12_buffer_output_holds $label $::env(IOSM_R12_HOLD_MARGIN)]
 incr hold_buffers [buffer_hold_ends $label $::env(IOSM_R12_HOLD_MARGIN)]

@@ -12,11 +12,13 @@
 # round can make other sinks later: every round is logged with its undo,
 # and at the end the rounds after the one with the least skew are undone.
 
-set trim_clock core_clk
+# core_clk unless IOSM_TRIM_CLOCK names another clock, with the window
+# IOSM_TREE_WINDOW unless IOSM_TRIM_WINDOW gives one (ps)
+set trim_clock [expr {[info exists ::env(IOSM_TRIM_CLOCK)] ? $::env(IOSM_TRIM_CLOCK) : "core_clk"}]
 # Placement estimates after the tree; after global route the trim runs again
 # on the routes, and each round's edits are routed incrementally.
 set trim_parasitics [expr {[info exists ::env(IOSM_TRIM_PARASITICS)] ? $::env(IOSM_TRIM_PARASITICS) : "placement"}]
-set trim_window [expr {$::env(IOSM_TREE_WINDOW) * 1.0}]
+set trim_window [expr {([info exists ::env(IOSM_TRIM_WINDOW)] ? $::env(IOSM_TRIM_WINDOW) : $::env(IOSM_TREE_WINDOW)) * 1.0}]
 set trim_rounds 150
 # On global routes a round takes about half a minute, so the trim stops
 # there once this many rounds in a row have not beaten its best.
