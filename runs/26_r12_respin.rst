@@ -650,6 +650,51 @@ Other figures of the final database (``scripts/clock_report.py
      spare cells 0.000 (490), port balance 0 (0)
    IR drop VDD 0.90%, VSS 1.58%, VDDA 0.02%; DRC 0 (74,620 stock markers not judged)
 
+Trials after attempt 3
+----------------------
+
+Each ran in this checkout's build, not a clean clone, on attempt 3's
+databases copied from its clone.
+
+- hq: one more routed round on attempt 3's routed database
+  (``5_5_r12_3.odb``, with its final SPEF) with the round of 18f2ae3, which
+  reads the extraction before and after the constraints. It read the worst
+  hold at -5.61 ps (``signoff``: -6.47 ps at SS) and buffered 16, 1 and 1
+  endpoints (32 nets). Its route was stopped for trial hr.
+- hr: the same round with the gate sizing of ``flow/r12/sram_gates.tcl``
+  first: ``commands.g_bank[0]`` and ``[1]`` went from ``ICGx2`` to
+  ``ICGx3``, their SRAM clock pins from 463.5 and 462.5 ps to 444.4 and
+  443.5 ps at SS on the extraction (latest register 460.6 ps, earliest sink
+  401.4 ps), and 18 hold buffers went in; 38 nets routed (0 violations),
+  then the final stage. ``signoff run`` with the configuration of
+  ``iosm_r12`` pointed at that database, ``--only
+  slack,clocks,electrical,power,goals,routing``:
+
+  .. code-block:: text
+
+     PASS  electrical   13 of 13      PASS  slack   33 of 33
+     PASS  power         5 of 5       PASS  routing  6 of 6
+     PASS  clocks       22 of 22
+     FAIL  goals: hold_slack_ns 0.004554 (at least 0.0047); the bench's goals not run
+     hold func and shift SS / TT / FF: +6.86 / +8.35 / +4.55 ps (FF: paths.response_data[5] to response_send.data[5])
+     setup SS +47.63 ps; std_cell_power_mw 12.795
+
+  ``scripts/clock_report.py`` on it: ``core_clk`` 401 to 461 ps at SS
+  (mean 427), skew 59 ps, the latest sink now ``cutter.index[2]``; FF
+  41 ps; ``fabric_clk`` 27.4 ps and ``ref_clk`` 32 ps at SS.
+  ``scripts/cell_classes.py``: 48,491 cells without the spares, 1,535 hold
+  buffers. So with both changes the database met every limit that was
+  run, and missed the hold goal by 0.15 ps at FF.
+- tn: the trim on global routes with a second pass on ``fabric_clk``
+  (window 20 ps) on attempt 3's tree database: ``fabric_clk`` 206.5 to
+  235.4 ps (28.9 ps) to 206.5 to 225.8 ps (19.3 ps) on global routes, 13
+  cells sized up; ``core_clk`` as in attempt 3 (62.4 ps); the global route
+  stage then placed 58 hold buffers (attempt 3: 59).
+
+2f8cfa5 takes these into the flow: the gate sizing in the routed rounds, the
+``fabric_clk`` pass of the trim, and a routed-round margin of 8 ps. No
+clean-clone run of it has been made.
+
 Release 1.1 against release 1.2
 -------------------------------
 
@@ -760,16 +805,20 @@ Not done, and weaknesses
   1.2, since the run failed a limit, not only goals.
 - The hold rounds of c52fd50 read the constraints before the extraction
   (cause above). 18f2ae3 reads them after it and lets the rounds run until
-  one finds nothing; a clean-clone run of it has not been made.
+  one finds nothing, and 2f8cfa5 adds the gate sizing, the ``fabric_clk``
+  trim and an 8 ps margin (trials hq, hr and tn); no clean-clone run of
+  either has been made, and hr ran on attempt 3's database, not from
+  synthesis.
 - ``core_clk`` skew misses its goal in all three attempts: 72 ps (attempt
   1, placement estimates), 125 ps (attempt 2, extracted) and 62.1 ps
   (attempt 3, final database). The latest sinks of attempt 3 are two SRAM
-  clock pins on ``ICGx2`` gates; sizing such gates on the extraction is
-  tried below (trial hr), not yet in a clean-clone run.
+  clock pins on ``ICGx2`` gates; sizing such gates on the extraction gave
+  59 ps in trial hr, not yet in a clean-clone run.
 - ``fabric_clk`` skew at SS is 27.8 ps against release 1.1's 27.4 ps, 0.4 ps
   worse, so that goal is missed too. The fabric tree is built with the same
   ``BUFx4`` and ``BUFx6f`` list (64 buffers against 87 in release 1.1), and
-  the trim treats ``core_clk`` only.
+  the trim of c52fd50 treats ``core_clk`` only; 2f8cfa5 trims
+  ``fabric_clk`` too (trial tn, global route only).
 - A route of a round's few nets moves endpoints that the round did not
   touch, by up to 8 ps of hold (``response_send.data[6]``, attempt 3).
 - The flow's own timing reports in the routed rounds hold both corners in

@@ -245,8 +245,8 @@ four-state run and the pin compare passed.
 
 Two causes are known. The routed hold rounds read the constraints before
 the extraction, so their port budgets took another reference register than
-`signoff`'s; c52fd50's successor reads them after it, and a round so made
-on attempt 3's database found the misses. The latest sinks of the tree are
+`signoff`'s; 18f2ae3 reads them after it, and a round so made on attempt
+3's database found the misses. The latest sinks of the tree are
 two SRAM clock pins on `ICGx2` gates. Attempt 3's views were written but
 not read back, and `--release` was not run.
 
