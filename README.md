@@ -250,6 +250,14 @@ the extraction, so their port budgets took another reference register than
 two SRAM clock pins on `ICGx2` gates. Attempt 3's views were written but
 not read back, and `--release` was not run.
 
+2f8cfa5 is the flow for the next attempt. Its routed rounds size such SRAM
+gates on the extraction and keep 8 ps of hold margin, and its trim also
+treats `fabric_clk`. One round of it (with a 6 ps margin) on attempt 3's
+database, in this checkout's build, passed `slack`, `clocks`,
+`electrical`, `power` and `routing`. It read `core_clk` skew at 59 ps and
+hold at +4.55 ps at FF, against the goal of +4.7 ps (trial hr in
+`runs/26_r12_respin.rst`). No clean-clone run of 2f8cfa5 has been made.
+
 ## Documents
 
 - `doc/spec.rst`: the specification, with clocking, resets, formats and units
