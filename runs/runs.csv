@@ -54,3 +54,4 @@ release 1.2 trial hr (round with SRAM gate sizing on attempt 3),ECO hold rounds,
 release 1.2 trial tn (fabric_clk trim),global route,,,,,,,"flow of 2f8cfa5 on attempt 3's tree database: fabric_clk 28.9 to 19.3 ps at SS on global routes, core_clk 62.4 ps; 58 hold buffers at global route (runs/26_r12_respin.rst)"
 release 1.2 repaired RTL trial (flow of 2f8cfa5),global route,,,,0,,,"9fe78e1's RTL in this checkout's build: 46,706 cells in the synthesis report; core_clk 437.0 to 504.7 ps at SS on global routes, no trim round kept; 1,313 hold buffers at the tree stage and 1,247 at global route (636 endpoints, worst -44.0 ps) (runs/27_r12_repairs.rst)"
 release 1.2 run of 4160f7d (repaired RTL),sign-off,57.9,0,8.0,0,0,7013,"4160f7d clean clone, make signoff SIGNOFF_ARGS=--record in one piece (3 h 2 min): SIGNOFF FAIL iosm_r12, 26 passed, goals failed on std_cell_power_mw 13.247 (at most 13.21); slack 33 of 33; own checks 3 of 9 failed: core_clk skew 103.1 ps at SS, 50,195 placed cells, 2,656 hold buffers; 490 spares, chains 983 and 984 (runs/27_r12_repairs.rst)"
+release 1.2 tree trials tA and tB (flow of 7178ce9 with changes),global route,26.2,,,0,,,"repaired RTL, placement of the 4160f7d trial: bottom-up gate split (tA) 225 hold buffers at global route; with the longer lift (tB) 62, against 1,247; core_clk 437.7 to 497.5 ps at SS on global routes in tB (runs/28_r12_tree.rst)"

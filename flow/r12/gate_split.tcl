@@ -46,12 +46,42 @@ proc ::split_pin_point {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set gates {}
+# Gates below another gate are split first, from the bottom up, so that a
+# gate's parts are cut and placed by where the copies of the gates that it
+# drives end up. Split in the database's order, a gate's part was placed by
+# its nested gates before they were split, and those then drove their
+# copies up to 44 um away from it, back to where the part's driver stood
+# (runs/28_r12_tree.rst).
+set found {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    lappend found $inst
   }
 }
+proc ::split_height {gate heights} {
+  upvar $heights height
+  if {[dict exists $height $gate]} {
+    return [dict get $height $gate]
+  }
+  set level 0
+  set gclk [[$gate findITerm GCLK] getNet]
+  if {$gclk ne "NULL"} {
+    foreach term [$gclk getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        set level [expr {max($level, [::split_height $inst height] + 1)}]
+      }
+    }
+  }
+  dict set height $gate $level
+  return $level
+}
+set heights [dict create]
+set ranked {}
+foreach gate $found {
+  lappend ranked [list [::split_height $gate heights] $gate]
+}
+set gates [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
 
 set copies 0
 set split 0

@@ -236,8 +236,11 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         && [dict get $nodes $parent parent] ne ""} {
       set grand [dict get $nodes $parent parent]
       set target_loads [expr {[llength [dict get $nodes $grand children]] + [llength [dict get $nodes $grand sinks]]}]
+      # A lift reaches trim_lift_reach, or as far as the wire from the new
+      # driver to the bypassed buffer, so that the new wire is no longer
+      # than the one it replaces (runs/28_r12_tree.rst).
       if {$below_low - [::trim_delay $parent $nodes] >= $low && $target_loads < $trim_lift_fanout
-          && [::trim_distance $inst $grand] <= $trim_lift_reach} {
+          && [::trim_distance $inst $grand] <= max($trim_lift_reach, [::trim_distance $parent $grand])} {
         dict lappend candidates lifts [list $below_high $inst $parent]
         dict set covered $inst 1
         continue
