@@ -307,7 +307,7 @@ platform, Yosys with `read_slang`, SymbiYosys with Z3 (Debian package
 | `make eco1-final` | the release 1.1 ECO on release 1.0's routed database, through its stages in `eco/README.rst`, to its `6_final` |
 | `make eco1-views`, `make eco1-readback` | release 1.1's views in `build/views_eco1/`, and their read-back at the two-instance top |
 | `make eco1-picture` | `runs/routed_eco1.png`, the ECO's routed database with its new cells in red |
-| `make r12-final` | release 1.2's flow (`flow/r12.mk`, variant `r12`), from the patched RTL to its `6_final`; `r12-place`, `r12-cts`, `r12-groute`, `r12-route` and `r12-hold` stop after their stage |
+| `make r12-final` | release 1.2's flow (`flow/r12.mk`, variant `r12`), from the patched RTL to its `6_final`; `r12-place`, `r12-cts`, `r12-groute`, `r12-route`, `r12-hold` and `r12-slew` stop after their stage |
 | `make r12-views`, `make r12-readback` | release 1.2's views in `build/views_r12/`, and their read-back at the two-instance top |
 | `make r12-tree-picture` | `runs/tree_r12.png`, the `core_clk` tree of release 1.2 with its clock gates |
 | `make -f scripts/checks.mk own-checks-r12 CHECKS_FINAL=build/flow/results/asap7/iosm/r12 CHECKS_DIR=build/checks_r12` | the own checks of release 1.2 with their limits (`doc/checks.rst`) |
