@@ -249,11 +249,14 @@ release 1.2 flow (``flow/r12/``).
        200 um.
      - medium
      - No dummy loads; clock gates split into copies that each drive the
-       registers of at most 80 um of span; after the tree, padding taken out
-       and late branches lifted where no sink falls under the earliest one,
-       back to the round with the least skew (``flow/r12/tree_trim.tcl``);
-       the same trim again on global routes, in a session of its own before
-       the global route stage (``flow/r12/grt_trim.tcl``).
+       registers of at most 80 um of span, nested gates before the gates
+       that drive them (``flow/r12/gate_split.tcl``); after the tree,
+       padding taken out and late branches lifted where no sink falls under
+       the earliest one, a lift reaching 40 um or as far as the wire it
+       replaces, back to the round with the least skew
+       (``flow/r12/tree_trim.tcl``); the same trim again on global routes,
+       in a session of its own before the global route stage
+       (``flow/r12/grt_trim.tcl``).
      - tree trials t0 to p5, trials ta to tj and the routed attempts in
        ``runs/26_r12_respin.rst``; ``clock_report.py --max-skew
        core_clk:SS:60`` in ``own-checks-r12``, which failed in attempt 3

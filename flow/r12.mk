@@ -102,9 +102,8 @@ r12-route:
 # the margin get a buffer each, and only their nets are routed (5_4_r12_hold_N, then 5_5_r12_N),
 # until a round finds nothing or R12_HOLD_ROUNDS have run.
 r12-hold:
-	test -f $(R12_RESULTS)/5_3_fillcell.odb || $(MAKE) -f Makefile r12-route
-	cp $(R12_RESULTS)/5_1_grt.sdc $(R12_RESULTS)/5_3_fillcell.sdc
-	stage=5_3_fillcell; \
+	test -f $(R12_RESULTS)/5_6_r12_slewed.odb || $(MAKE) -f Makefile r12-slew
+	stage=5_6_r12_slewed; \
 	for round in $$(seq 1 $(R12_HOLD_ROUNDS)); do \
 	  label=r12; test $$round = 1 || label=r12_$$round; \
 	  IOSM_REPORT_STAGE=$$stage $(R12_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
@@ -118,46 +117,47 @@ r12-hold:
 	  stage=5_5_r12_$$round; \
 	  test $$round = $(R12_HOLD_ROUNDS) && echo "r12-hold: round $$round buffered endpoints, and no round read its route"; \
 	done; \
-	echo "r12-hold: $$stage is the held database"; \
-	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_5_r12_held.odb; \
-	cp $(R12_RESULTS)/$$stage.sdc $(R12_RESULTS)/5_5_r12_held.sdc
+	echo "r12-hold: $$stage is the routed database"; \
+	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_route.odb; \
+	cp $(R12_RESULTS)/$$stage.sdc $(R12_RESULTS)/5_route.sdc
 
-# Slew round after the hold rounds (flow/r12/slew_round.tcl): a net with a
-# load pin within R12_SLEW_MARGIN percent of its slew limit in the held
+# Slew round ahead of the hold rounds (flow/r12/slew_round.tcl): a net with
+# a load pin within R12_SLEW_MARGIN percent of its slew limit in the filled
 # database's own extraction, at either corner, has its farther half of loads
 # moved behind a new buffer, and only the changed nets are routed
-# (5_6_r12_slew, then 5_7_r12_slew). The run of 648262c ended at 321.7 ps
-# against 320 at FF on one net (runs/28_r12_tree.rst).
+# (5_4_r12_slew, then 5_5_r12_slew). The run of 648262c ended at 321.7 ps
+# against 320 at FF on one net. Run after the hold rounds, the round's route
+# moved other wires and left input hold at -2.1 ps at SS, so the hold rounds
+# come after it (runs/28_r12_tree.rst).
 R12_SLEW_MARGIN = 10
 R12_SLEW_LIMIT = 320
 
 .PHONY: r12-slew
 
 r12-slew:
-	test -f $(R12_RESULTS)/5_5_r12_held.odb || $(MAKE) -f Makefile r12-hold
-	IOSM_REPORT_STAGE=5_5_r12_held $(R12_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
-	  RUN_LOG_NAME_STEM=5_5_r12_held_report
-	IOSM_R12_SLEW_IN=5_5_r12_held IOSM_R12_SLEW_OUT=5_6_r12_slew IOSM_R12_SLEW_MARGIN=$(R12_SLEW_MARGIN) \
+	test -f $(R12_RESULTS)/5_3_fillcell.odb || $(MAKE) -f Makefile r12-route
+	cp $(R12_RESULTS)/5_1_grt.sdc $(R12_RESULTS)/5_3_fillcell.sdc
+	IOSM_REPORT_STAGE=5_3_fillcell $(R12_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
+	  RUN_LOG_NAME_STEM=5_3_fillcell_report
+	IOSM_R12_SLEW_IN=5_3_fillcell IOSM_R12_SLEW_OUT=5_4_r12_slew IOSM_R12_SLEW_MARGIN=$(R12_SLEW_MARGIN) \
 	IOSM_R12_SLEW_LIMIT=$(R12_SLEW_LIMIT) \
-	  $(R12_FLOW) run RUN_SCRIPT=flow/r12/slew_round.tcl RUN_LOG_NAME_STEM=5_6_r12_slew
+	  $(R12_FLOW) run RUN_SCRIPT=flow/r12/slew_round.tcl RUN_LOG_NAME_STEM=5_4_r12_slew
 	if test "$$(cat $(R12_RESULTS)/r12_slew_nets.txt)" = 0; then \
-	  stage=5_5_r12_held; \
+	  stage=5_3_fillcell; \
 	else \
 	  $(MAKE) --no-print-directory -f Makefile r12-hold-route \
-	    R12_ROUTE_IN=5_6_r12_slew R12_ROUTE_OUT=5_7_r12_slew || exit 1; \
-	  stage=5_7_r12_slew; \
-	  IOSM_REPORT_STAGE=$$stage $(R12_FLOW) run RUN_SCRIPT=flow/eco1_report.tcl \
-	    RUN_LOG_NAME_STEM=$${stage}_report || exit 1; \
+	    R12_ROUTE_IN=5_4_r12_slew R12_ROUTE_OUT=5_5_r12_slew || exit 1; \
+	  stage=5_5_r12_slew; \
 	fi; \
-	echo "r12-slew: $$stage is the routed database"; \
-	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_route.odb; \
-	cp $(R12_RESULTS)/$$stage.sdc $(R12_RESULTS)/5_route.sdc
+	echo "r12-slew: $$stage goes to the hold rounds"; \
+	cp $(R12_RESULTS)/$$stage.odb $(R12_RESULTS)/5_6_r12_slewed.odb; \
+	cp $(R12_RESULTS)/$$stage.sdc $(R12_RESULTS)/5_6_r12_slewed.sdc
 
 r12-hold-route:
 	$(call r12_route,$(R12_ROUTE_IN),$(R12_ROUTE_OUT))
 
 r12-final:
-	test -f $(R12_RESULTS)/5_route.odb || $(MAKE) -f Makefile r12-slew
+	test -f $(R12_RESULTS)/5_route.odb || $(MAKE) -f Makefile r12-hold
 	$(R12_FLOW) do-finish do-gds
 	IOSM_ECO_ODB=$(R12_RESULTS)/6_final.odb openroad -exit -no_splash flow/eco_names.tcl
 

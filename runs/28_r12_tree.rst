@@ -83,3 +83,48 @@ Figures are from the flow's logs.
      - +26.2 ps
 
 The flow takes tB's two changes.
+
+The sign-off run of 648262c
+---------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of 648262c,
+alone on the machine but for a CI run of the same commit in its first
+23 minutes, from 00:09:52 to 02:11:32 UTC (2 h 1 min 40 s). The tree,
+trim and global route stages gave exactly trial tB's figures. ``signoff``
+gave::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 6 pins over; worst _75928_/A2 0.3217 ns (at most 0.32), _76395_/A2 0.3217 ns (at most 0.32)
+            fail slew/shift/FF: 6 pins over; worst _75928_/A2 0.3217 ns (at most 0.32), _76395_/A2 0.3217 ns (at most 0.32)
+    PASS  slack        33 of 33 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF FAIL iosm_r12 (not signed off): 26 passed; failed: electrical
+
+and the own checks of release 1.2::
+
+    clock_report: FAIL, core_clk SS skew 64.9 ps over 60 ps
+    placed_cells: PASS, 48995 standard cells without spares, taps, fill and decap (limit 50000); 490 spare cells apart
+    hold_buffers: PASS, 1460 hold buffers (limit 2500), 144.1 um2; hold* 1357, r12_hold* 103
+    own checks of release 1.2: 1 of 9 failed
+
+Standard-cell power came to 12.979 mW against the goal of 13.21 mW, setup
+to +48.6 ps at SS and hold to +7.6 ps. The branch under
+``clkbuf_leaf_2_core_clk`` is no longer late: ``core_clk`` spans 216 to
+255 ps at FF (39 ps), against 213 to 288 ps in the run of 4160f7d, and 387
+to 452 ps at SS (64.9 ps), against 380 to 483 ps.
+
+The six pins over the slew limit are loads of one net, ``net6837``, which
+a ``BUFx10`` from placement's repair (``place6838``) drives to 69 loads.
+The flow's own extraction of the routed database reads the same figures
+(88 ps at the driver's output, 303.4 ps at SS and 321.7 ps at FF at
+``_75928_/A2``). The routed wire has 3.2 kOhm between the driver and its
+farthest loads. The SLVT flavour of the driver, tried in a session on that
+database, reads 319.5 ps at FF, and the SLVT flavour of the buffer in
+front of it changed nothing more. That is too close to the limit, so the
+flow got a slew round after the hold rounds (``flow/r12/slew_round.tcl``,
+``make r12-slew``). A net with a load pin within 10% of the limit at
+either corner, in the stage's own extraction, has the farther half of its
+loads moved behind a new buffer of the driver's cell. Only the changed
+nets are routed again. On the routed database of 648262c it found that one
+net and put 35 of its 69 loads behind ``r12_slew_110303``. Its estimate
+after the edit lists no pin over 288 ps.

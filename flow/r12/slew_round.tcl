@@ -1,13 +1,14 @@
-# Release 1.2, a slew round on the routed database after the hold rounds
-# (IOSM_R12_SLEW_IN into IOSM_R12_SLEW_OUT, stems in the results folder).
-# A net whose slew at any load pin, at either corner, comes within
+# Release 1.2, a slew round on the routed and filled database, ahead of the
+# hold rounds (IOSM_R12_SLEW_IN into IOSM_R12_SLEW_OUT, stems in the results
+# folder). A net whose slew at any load pin, at either corner, comes within
 # IOSM_R12_SLEW_MARGIN percent of that pin's limit in the stage's own
 # extraction has its loads split: the half farther from the driver moves
 # behind one new buffer of the driver's cell, placed at their middle. Only
 # the nets of the new buffers and of the split nets lose their wires.
 # In the run of 648262c a BUFx10 that placement's repair put in front of 69
 # loads reached its farthest loads through 3.2 kOhm of routed wire, and
-# signoff read 321.7 ps at FF there against the limit of 320 ps
+# signoff read 321.7 ps at FF there against the limit of 320 ps. The round's
+# route moves other wires too, so the hold rounds follow it
 # (runs/28_r12_tree.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/eco1_procs.tcl
