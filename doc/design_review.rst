@@ -260,7 +260,8 @@ release 1.2 flow (``flow/r12/``).
      - tree trials t0 to p5, trials ta to tj and the routed attempts in
        ``runs/26_r12_respin.rst``; ``clock_report.py --max-skew
        core_clk:SS:60`` in ``own-checks-r12``, which failed in attempt 3
-       (the release run of c52fd50) at 62.1 ps: open
+       (the release run of c52fd50) at 62.1 ps, and in the sign-off run of
+       69e2e3e at 64.9 ps (``runs/28_r12_tree.rst``): open
    * - S2
      - The port registers are pulled into their window by the post-tree
        balancing hook, and hold repair places about 5,100 buffers, a tenth
@@ -272,8 +273,9 @@ release 1.2 flow (``flow/r12/``).
        chain of ``BUFx2``; scan chains reordered along the tree.
      - tree trials t3, t4 and t6, and the routed attempts in
        ``runs/26_r12_respin.rst``; ``cell_classes.py --max-hold-buffers
-       2500`` in ``own-checks-r12`` (attempt 3: 1,517); ``signoff`` clocks
-       (attempt 3: port skew 26.6 ps against 58.8)
+       2500`` in ``own-checks-r12`` (attempt 3: 1,517; the sign-off run of
+       69e2e3e: 1,461); ``signoff`` clocks (attempt 3: port skew 26.6 ps
+       against 58.8; 69e2e3e: 25.8 ps)
    * - S3
      - Both routed stages after the detailed route route every signal wire
        again, about an hour each, and a re-route moved hold at an endpoint

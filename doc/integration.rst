@@ -298,7 +298,8 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1 with three repairs of the RTL, implemented again
-from synthesis (``r12/README.rst``, ``runs/27_r12_repairs.rst``). ``make r12-views`` writes its views into
+from synthesis (``r12/README.rst``, ``runs/27_r12_repairs.rst``) and signed off on the
+database of 69e2e3e (``runs/28_r12_tree.rst``). ``make r12-views`` writes its views into
 ``build/views_r12/``, with the same files and names as before, and ``make
 r12-readback`` reads them back at the two-instance top. It keeps the
 outline, the macro placement, the pin placement and the power grid, and

@@ -121,10 +121,161 @@ The flow's own extraction of the routed database reads the same figures
 farthest loads. The SLVT flavour of the driver, tried in a session on that
 database, reads 319.5 ps at FF, and the SLVT flavour of the buffer in
 front of it changed nothing more. That is too close to the limit, so the
-flow got a slew round after the hold rounds (``flow/r12/slew_round.tcl``,
-``make r12-slew``). A net with a load pin within 10% of the limit at
-either corner, in the stage's own extraction, has the farther half of its
-loads moved behind a new buffer of the driver's cell. Only the changed
-nets are routed again. On the routed database of 648262c it found that one
-net and put 35 of its 69 loads behind ``r12_slew_110303``. Its estimate
-after the edit lists no pin over 288 ps.
+flow got a slew round (``flow/r12/slew_round.tcl``, ``make r12-slew``). A
+net with a load pin within 10% of the limit at either corner, in the
+stage's own extraction, has the farther half of its loads moved behind a
+new buffer of the driver's cell. Only the changed nets are routed again.
+
+The slew round after the hold rounds (6635f1c)
+-----------------------------------------------
+
+6635f1c ran the slew round after the hold rounds. It was run in the clone
+of 648262c, with 6635f1c checked out, from the hold rounds' routed database
+(``5_5_r12_1.odb``, copied as ``5_5_r12_held.odb``, which is what the
+changed ``r12-hold`` writes), by ``make signoff SIGNOFF_ARGS=--record``
+from 02:22:56 to 03:15:58 UTC. The round found the one net and put 35 of
+its 69 loads behind ``r12_slew_110303``. Its route took 15 min 28 s, and
+the router's first pass met 52 violations around the two nets. The flow's
+report of the routed stage (``flow/eco1_report.tcl``) then read hold at
+-2.07 ps at SS and -0.87 ps at FF, at input ports into ``ingress.entries``.
+``signoff`` on the final database read otherwise::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS iosm_r12: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with hold at +9.5 ps at SS (``host_sqe_data[385]`` to
+``ingress.entries[1][257]``, the endpoint that the flow's report read at
+-2.07 ps) and +7.6 ps at FF, and the worst slew 287.0 ps at SS and 279.3 ps
+at FF. Why the flow's report and ``signoff`` differ by 11.5 ps at that
+endpoint was not found. The own checks gave 8 of 9, with ``core_clk`` skew
+at 64.9 ps at SS against 60 ps. Standard-cell power was 12.979 mW, setup
++48.6 ps at SS.
+
+Since a slew round after the hold rounds has no hold round behind it,
+69e2e3e runs it ahead of them, on the filled database (``5_3_fillcell``),
+and the hold rounds then start from its result.
+
+The sign-off run of 69e2e3e
+---------------------------
+
+The stages up to the filled database (``5_3_fillcell.odb``) are the same
+in 648262c and 69e2e3e. They were copied from the clean-clone run of
+648262c into a clone of 69e2e3e, which then ran ``make signoff
+SIGNOFF_ARGS=--record`` from 02:49:40 to 04:36:13 UTC. A clean-clone run
+of 6635f1c had been started at 02:23:30 and was stopped at its trim stage
+when 69e2e3e replaced its flow. The stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - report of the filled database, slew round
+     - ``net6837``, 35 of 69 loads behind ``r12_slew_110200``; 2 nets to route
+     - 2 min 33 s
+   * - route of the slew round
+     - detailed route 13 min 10 s at 12 threads
+     - 16 min 17 s
+   * - hold round 1 with its report, its route
+     - 102 buffers (95, then 7)
+     - 2 min 47 s, 20 min 51 s
+   * - hold round 2, its route
+     - 2 buffers
+     - 3 min 10 s, 20 min 43 s
+   * - hold round 3
+     - nothing found
+     - 2 min 55 s
+   * - final
+     -
+     - 4 min 20 s
+   * - views, ``signoff``, own checks, four-state run, pin compare
+     -
+     - 33 min
+
+``signoff`` gave ``SIGNOFF PASS iosm_r12: 27 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record``. The own checks of
+release 1.2::
+
+    clock_report: FAIL, core_clk SS skew 64.9 ps over 60 ps
+    hold_buffers: PASS, 1461 hold buffers (limit 2500), 144.2 um2; hold* 1357, r12_2_hold* 2, r12_hold* 102
+    placed_cells: PASS, 48997 standard cells without spares, taps, fill and decap (limit 50000); 490 spare cells apart
+    power_ratio: PASS, standard-cell idle power 8.2% of full load (1.433 over 17.405 mW at TT; limit 15%)
+    scan_shift_sim: PASS, 8 chains of 983 to 984 flops (7867 in all) shift 256 bits each, spread 1 (limit 1)
+    sensor_pins: PASS, worst slack at SS and FF: capture hold 1753 ps, capture setup 7678 ps, input hold 9 ps, input setup 8851 ps
+    spare_cells: PASS, 490 spare cells in 49 groups, 1.00% of the 48997 other standard cells (limit 0.8 to 1.5%), 57.2 um2
+    utilization: PASS, 52.2% of the 34970 um2 core (target 53 +- 3 points); cells 6925, taps 210, macros 11105 um2
+    vt_share: PASS, SLVT 6.9% of 49487 cells (limit 32%), 5.8% of their area; LVT 46078, SLVT 3409
+
+The four-state run gave ``XPROP PASS``, and the pin compare
+``lef_pins: PASS, all 1557 pins equal``. The routed picture
+(``runs/routed_r12.png``) and the tree picture (``runs/tree_r12.png``)
+are of this run's final database. ``signoff run signoff/iosm_r12.toml
+--release -j 8`` on the same database, with an output folder of its own,
+gave ``SIGNOFF PASS iosm_r12: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults`` (04:26 to 04:45), and ``make
+r12-readback`` in the same clone gave ``readback: PASS, 0 problems``.
+
+.. list-table:: The runs of 4160f7d and 69e2e3e (repaired RTL), from ``signoff`` and the own checks
+   :header-rows: 1
+
+   * - Figure
+     - 4160f7d
+     - 69e2e3e
+   * - setup WNS ``func`` SS, TT, FF
+     - +57.9, +231.6, +303.3 ps
+     - +48.6, +244.2, +315.2 ps
+   * - setup WNS ``shift`` SS, TT, FF
+     - +744.1, +871.0, +942.9 ps
+     - +742.4, +869.1, +941.2 ps
+   * - hold ``func`` SS, TT, FF
+     - +9.3, +10.3, +8.0 ps
+     - +9.4, +9.0, +8.1 ps
+   * - worst slew at SS, FF
+     - not read
+     - 287.0, 279.3 ps (limit 320)
+   * - standard-cell power at TT; clock network
+     - 13.247 mW; 3.975 mW
+     - 12.979 mW; 3.942 mW
+   * - total power at TT (SRAMs estimated)
+     - 64.06 mW
+     - 63.79 mW
+   * - placed cells, spares apart; hold buffers
+     - 50,195; 2,656
+     - 48,997; 1,461
+   * - ``core_clk`` SS insertion, skew
+     - 380 to 483 ps, 103.1 ps
+     - 387 to 452 ps, 64.9 ps
+   * - ``core_clk`` FF insertion, skew
+     - 213 to 288 ps, 75 ps
+     - 216 to 255 ps, 39 ps
+   * - ``fabric_clk`` and ``ref_clk`` skew at SS
+     - 24, 26 ps
+     - 22, 19 ps
+   * - clock pin slew at TT, port skew ``core_clk`` SS
+     - 49.3 ps, 57.4 ps
+     - 49.3 ps, 25.8 ps (limit 58.8)
+   * - DRC (stock markers not judged)
+     - 0 (73,713)
+     - 0 (74,171)
+   * - IR drop VDD, VSS, VDDA
+     - 0.91, 1.58, 0.02%
+     - 0.91, 1.58, 0.02%
+   * - cell area, wire length
+     - 7,013 um2, 421,626 um
+     - 6,925 um2, 414,970 um
+
+Not done, and weaknesses
+------------------------
+
+- ``core_clk`` skew at SS is 64.9 ps, over the respin's target of 60 ps:
+  the own check ``clock_report`` fails, and the item stays open.
+- The database that was signed off was not built in one clean-clone run of
+  69e2e3e. Its stages up to the filled database come from the clean-clone
+  run of 648262c, whose flow is the same up to there; the earlier runs of
+  this flow repeated their trials' figures exactly.
+- The flow's report of a routed stage (``flow/eco1_report.tcl``) read
+  input-port hold 11.5 ps worse than ``signoff`` at one endpoint of the
+  run of 6635f1c. The cause was not found.

@@ -55,3 +55,6 @@ release 1.2 trial tn (fabric_clk trim),global route,,,,,,,"flow of 2f8cfa5 on at
 release 1.2 repaired RTL trial (flow of 2f8cfa5),global route,,,,0,,,"9fe78e1's RTL in this checkout's build: 46,706 cells in the synthesis report; core_clk 437.0 to 504.7 ps at SS on global routes, no trim round kept; 1,313 hold buffers at the tree stage and 1,247 at global route (636 endpoints, worst -44.0 ps) (runs/27_r12_repairs.rst)"
 release 1.2 run of 4160f7d (repaired RTL),sign-off,57.9,0,8.0,0,0,7013,"4160f7d clean clone, make signoff SIGNOFF_ARGS=--record in one piece (3 h 2 min): SIGNOFF FAIL iosm_r12, 26 passed, goals failed on std_cell_power_mw 13.247 (at most 13.21); slack 33 of 33; own checks 3 of 9 failed: core_clk skew 103.1 ps at SS, 50,195 placed cells, 2,656 hold buffers; 490 spares, chains 983 and 984 (runs/27_r12_repairs.rst)"
 release 1.2 tree trials tA and tB (flow of 7178ce9 with changes),global route,26.2,,,0,,,"repaired RTL, placement of the 4160f7d trial: bottom-up gate split (tA) 225 hold buffers at global route; with the longer lift (tB) 62, against 1,247; core_clk 437.7 to 497.5 ps at SS on global routes in tB (runs/28_r12_tree.rst)"
+release 1.2 run of 648262c (tree fix),sign-off,48.6,0,7.6,0,0,6924,"648262c clean clone, make signoff SIGNOFF_ARGS=--record (2 h 2 min): SIGNOFF FAIL iosm_r12 on electrical alone, 6 pins of one net at 321.7 ps against 320 at FF; goals met, std_cell_power_mw 12.979; own checks 1 of 9 failed: core_clk skew 64.9 ps at SS; 48,995 placed cells, 1,460 hold buffers (runs/28_r12_tree.rst)"
+release 1.2 slew round after the hold rounds (6635f1c),sign-off,48.6,0,7.6,0,0,6925,"restart in the clone of 648262c from the hold rounds' routed database: SIGNOFF PASS iosm_r12, 27 passed; worst slew 287.0 ps at SS; the flow's own report read -2.07 ps hold at SS where signoff read +9.5 ps; own checks 1 of 9 failed (core_clk skew 64.9 ps) (runs/28_r12_tree.rst)"
+release 1.2 run of 69e2e3e (slew round ahead of the hold rounds),sign-off,48.6,0,8.1,0,0,6925,"stages to the filled database from the clean-clone run of 648262c, the rest from 69e2e3e in a clone of its own, make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS iosm_r12, 27 passed; std_cell_power_mw 12.979; own checks 8 of 9, core_clk skew 64.9 ps at SS over 60; 48,997 placed cells, 1,461 hold buffers (runs/28_r12_tree.rst)"

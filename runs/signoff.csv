@@ -52,19 +52,19 @@ iosm_r12,bench_merge_rate,1
 iosm_r12,bench_release_cycles,6
 iosm_r12,bench_steady_end_ns,3318
 iosm_r12,bench_steady_start_ns,910
-iosm_r12,cell_area_um2,7013.32
-iosm_r12,clock_network_power_mw,3.97456
+iosm_r12,cell_area_um2,6924.67
+iosm_r12,clock_network_power_mw,3.94217
 iosm_r12,core_area_um2,34970
 iosm_r12,die_area_um2,35804.9
 iosm_r12,excepted_endpoints,9702
 iosm_r12,exceptions,28
-iosm_r12,hold_slack_ns,0.008012
+iosm_r12,hold_slack_ns,0.008072
 iosm_r12,max_delays_ns,13.176
 iosm_r12,period_ns,1.176
-iosm_r12,power_mw,64.0578
-iosm_r12,setup_slack_ns,0.057875
-iosm_r12,std_cell_power_mw,13.2472
+iosm_r12,power_mw,63.7898
+iosm_r12,setup_slack_ns,0.048599
+iosm_r12,std_cell_power_mw,12.9791
 iosm_r12,synth_cells,46688
 iosm_r12,timed_endpoints,34175
-iosm_r12,total_power_mw,64.0578
-iosm_r12,wire_length_um,421626
+iosm_r12,total_power_mw,63.7898
+iosm_r12,wire_length_um,414970

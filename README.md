@@ -212,15 +212,19 @@ placement and power grid, and adds spare cells:
 
 - the `core_clk` tree is built without dummy loads and with `BUFx4` and
   `BUFx6f` only, after the clock gates whose registers spread widest are
-  split into copies near their registers; after the tree, the builder's
-  padding is taken out and late branches are lifted where no sink falls
-  under the earliest one (`flow/r12/tree_trim.tcl`), and the same trim runs
-  again on global routes, in a session of its own before the global route
-  stage (`flow/r12/grt_trim.tcl`);
+  split into copies near their registers, nested gates first
+  (`flow/r12/gate_split.tcl`); after the tree, the builder's padding is
+  taken out and late branches are lifted where no sink falls under the
+  earliest one, a lift reaching 40 um or as far as the wire it replaces
+  (`flow/r12/tree_trim.tcl`), and the same trim runs again on global
+  routes, in a session of its own before the global route stage
+  (`flow/r12/grt_trim.tcl`);
 - no port balance hook; delay cells for the hold repair after the tree;
   scan chains stitched from release 1.2's own netlist and reordered along
-  the tree; hold rounds after the detailed route that buffer endpoints and
-  output ports under their margin and route only their own nets;
+  the tree; after the detailed route, a slew round that splits a net with a
+  load pin within 10% of its slew limit (`flow/r12/slew_round.tcl`), then
+  hold rounds that buffer endpoints and output ports under their margin;
+  both route only their own nets;
 - 49 groups of ten spare cells (`flow/r12/spares.tcl`).
 
 Its sign-off configuration is `signoff/iosm_r12.toml` (the locked limits,
@@ -234,26 +238,31 @@ only `eco/eco1.mk` changed, by a new target of its own
 (`eco1-restore-bad`), the Makefile includes `flow/r12.mk`, which sets
 no exported variable, and its default target builds release 1.2's views.
 
-Release 1.2 is not signed off, and nothing of it is released; releases
-1.0 and 1.1 stand as declared above. One clean-clone `make signoff
-SIGNOFF_ARGS=--record` of 4160f7d (3 h 2 min) gave SIGNOFF FAIL for
-`iosm_r12`. 26 checks passed, `slack` among them (hold +8.0 ps at FF and
-setup +57.9 ps at SS), and `goals` failed on standard-cell power: 13.247 mW
-at TT against the respin's goal of at most 13.21 mW (release 1.1: 14.68).
-The size check of the locked limits passed with 41,791 cells against
-75,000. Six of the nine own checks of release 1.2 passed, and three of the
-respin's targets failed:
+Release 1.2 is signed off. `make signoff SIGNOFF_ARGS=--record` gave
+`SIGNOFF PASS iosm_r12: 27 passed` on a database of 69e2e3e
+(`runs/28_r12_tree.rst`). The stages up to the filled database came from
+a clean-clone run of 648262c, whose flow is the same up to that stage. The
+slew round, the hold rounds and everything after them ran from 69e2e3e in
+another clone. The figures:
 
-- `core_clk` skew 103.1 ps at SS against 60;
-- 50,195 placed cells without the 490 spare cells, against 50,000;
-- 2,656 hold buffers against 2,500.
+- slack 33 of 33: setup +48.6 ps at SS and hold +8.1 ps at FF;
+- standard-cell power 12.979 mW at TT, against the respin's goal of at most
+  13.21 mW (release 1.1: 14.68);
+- the size check: 41,791 cells against 75,000;
+- every other check of the specification passed, and nothing is pending.
 
-The four-state run and the pin compare passed, and `make r12-readback` read
-the views back at the two-instance top. The tree leaves one branch late at
-FF, the global route stage adds 1,247 hold buffers for it, and the tree's
-earliest sinks come 21 ps earlier than in the respin's attempt 3; the
-trim's own reading of those sinks disagrees with the timing reports, for a
-reason not yet found (`runs/27_r12_repairs.rst`). `--release` was not run.
+`signoff run signoff/iosm_r12.toml --release` on the same database gave
+`SIGNOFF PASS iosm_r12: 28 passed`, and `make r12-readback` read its views
+back at the two-instance top (`readback: PASS, 0 problems`).
+
+Eight of the nine own checks of release 1.2 pass. They include 48,997
+placed cells without the 490 spares and 1,461 hold buffers. One of the
+respin's targets fails: `core_clk` skew at SS is 64.9 ps, against 60. It is
+open. The four-state run and the pin compare pass. The tree fix that got
+there splits clock gates from the bottom up, and lets a trim lift reach as
+far as the wire it replaces. It took the global route stage's hold buffers
+from 1,247 to 62. A slew round ahead of the hold rounds splits the one net
+that had missed the slew limit at FF by 1.7 ps.
 
 Release 1.2 does not use the ECO stages of release 1.1 (`eco/cones.py`,
 `eco/sites.py`, `eco/restore_wires.py`, `eco/rerouted.py`, `flow/eco1.tcl`,
