@@ -265,12 +265,13 @@ from 1,247 to 62. A slew round ahead of the hold rounds splits the one net
 that had missed the slew limit at FF by 1.7 ps.
 
 Release 1.2 does not use the ECO stages of release 1.1 (`eco/cones.py`,
-`eco/sites.py`, `eco/restore_wires.py`, `eco/rerouted.py`, `flow/eco1.tcl`,
+`eco/restore_wires.py`, `eco/rerouted.py`, `flow/eco1.tcl`,
 `flow/eco1_hold.tcl`). They stay in the tree, outside the default target
 and `make ci`, and `make signoff-1.1` runs them, as it did in the
-clean-clone run of 38cc3a4 (`runs/25_release_run.rst`). Release 1.2's hold
-rounds use the ECO's route, report and procedure scripts
-(`flow/eco1_route.tcl`, `flow/eco1_report.tcl`, `flow/eco1_procs.tcl`).
+clean-clone run of 38cc3a4 (`runs/25_release_run.rst`). Release 1.2's slew
+and hold rounds use the ECO's route, report and procedure scripts
+(`flow/eco1_route.tcl`, `flow/eco1_report.tcl`, `flow/eco1_procs.tcl`,
+which places new cells with `eco/sites.py`).
 
 ## Documents
 
