@@ -84,8 +84,11 @@ domain has finished its own initialization.
        described under Crossings, so paths are disabled and the sensor is off
        until software programs them again. Pieces that have not left when the
        reset values reach the core are handed back with the host pathing
-       error, because every path is then disabled. ``GEOMETRY`` must only be
-       written again once no parent is outstanding. After release the slave
+       error, because every path is then disabled. A parent cut after that
+       is cut at the reset values, so one larger than 2\ :sup:`24` - 1 bytes
+       at the reset LBA size ends with the invalid field status. Software
+       must keep every path disabled until no parent is outstanding, then
+       write ``GEOMETRY``, and only then enable paths. After release the slave
        holds ``ahb_hreadyout`` low for one cycle and then gives a two-cycle
        ERROR response, so that a transfer whose address phase was taken during
        the reset ends visibly in error. The bus ignores that response when no
