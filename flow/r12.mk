@@ -127,11 +127,9 @@ r12-hold:
 # moved behind a new buffer, and only the changed nets are routed
 # (5_4_r12_slew, then 5_5_r12_slew). The run of 648262c ended at 321.7 ps
 # against 320 at FF on one net. The round's route moves other wires too, so
-# the hold rounds come after it. Run after them, as first tried, signoff
-# read +9.5 ps of hold at SS, but the flow's report of that stage
-# (flow/eco1_report.tcl) read -2.1 ps at input ports, for a reason not
-# found, and a slew round late in the flow has no hold round behind it
-# (runs/28_r12_tree.rst).
+# the hold rounds come after it: run after them, as first tried, its route
+# had no hold round behind it (signoff then read +9.5 ps of hold at SS,
+# runs/28_r12_tree.rst).
 R12_SLEW_MARGIN = 10
 R12_SLEW_LIMIT = 320
 

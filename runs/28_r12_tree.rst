@@ -148,8 +148,9 @@ report of the routed stage (``flow/eco1_report.tcl``) then read hold at
 with hold at +9.5 ps at SS (``host_sqe_data[385]`` to
 ``ingress.entries[1][257]``, the endpoint that the flow's report read at
 -2.07 ps) and +7.6 ps at FF, and the worst slew 287.0 ps at SS and 279.3 ps
-at FF. Why the flow's report and ``signoff`` differ by 11.5 ps at that
-endpoint was not found. The own checks gave 8 of 9, with ``core_clk`` skew
+at FF. The flow's report read the SDC before the extraction, so its port
+budgets took another reference register (``runs/29_r12_repeat.rst``).
+The own checks gave 8 of 9, with ``core_clk`` skew
 at 64.9 ps at SS against 60 ps. Standard-cell power was 12.979 mW, setup
 +48.6 ps at SS.
 
@@ -278,4 +279,5 @@ Not done, and weaknesses
   this flow repeated their trials' figures exactly.
 - The flow's report of a routed stage (``flow/eco1_report.tcl``) read
   input-port hold 11.5 ps worse than ``signoff`` at one endpoint of the
-  run of 6635f1c. The cause was not found.
+  run of 6635f1c. The cause and its repair are in
+  ``runs/29_r12_repeat.rst``.
